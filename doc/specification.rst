@@ -1,0 +1,445 @@
+=====================================
+Rinkite-DET Detector Specification
+=====================================
+
+.. sectnum::
+
+Design
+======
+
+Rinkite-DET is the symbol-level max-log-MAP soft detector of a hard-disk read
+channel with a non-binary LDPC decoder. It detects GF(4) symbols of two bits on
+a radix-4, 8-state trellis against a programmable four-tap partial-response
+target. For every symbol it returns three extrinsic LLRs relative to symbol
+zero and the hard symbol.
+
+Four identical engines (``det_engine``, instances ``u_engine0`` to
+``u_engine3``) work in parallel, each on one quarter of a sector, at one symbol
+per engine per cycle. At 850 MHz that is 8 bits per cycle, or 6.8 Gb/s. The
+top level (``det_top``) takes the four sample lanes, builds the ideal-level
+table from the taps, holds the AHB-Lite registers, and reorders and merges the
+engines' results onto the LLR port.
+
+The block is implemented in ASAP7. Each engine is a hardened partition placed
+four times in the top level. The ports, registers and the outcome of every
+meeting of requests are given in the interface specification.
+
+Trellis
+=======
+
+Bits are mapped to channel levels as 1 to +1 and 0 to -1. The ideal noiseless
+sample of bit k is
+
+.. math::
+
+   r_k = h_0 x_k + h_1 x_{k-1} + h_2 x_{k-2} + h_3 x_{k-3}
+
+where h0 to h3 are the taps. The state before a symbol holds the three most
+recent bits, state bit 2 being the most recent, so ``s = {x(k-1), x(k-2),
+x(k-3)}``. A symbol ``v`` carries two bits, the first in time in bit 1 and the
+second in bit 0. The table below gives the level indices and the next state of
+the branch from state ``s = {a, b, c}`` with symbol ``v = {p, q}``.
+
+==============================  ==========================
+Quantity                        Bits, most significant first
+==============================  ==========================
+First sample level index        ``{p, a, b, c}``
+Second sample level index       ``{q, p, a, b}``
+Next state                      ``{q, p, a}``
+==============================  ==========================
+
+Every state has four successors and four predecessors. All four branches into
+a state carry the same symbol, which is bits 1 and 2 of the next state
+reversed, ``v = {s'[1], s'[2]}``. Every state reaches every other state in
+exactly two steps.
+
+Arithmetic
+==========
+
+Widths
+------
+
+All widths and scale factors are fixed by the table below. Signed quantities
+are two's complement.
+
+=====================  ======  ===============  ===============================
+Quantity               Width   Range            Definition
+=====================  ======  ===============  ===============================
+Sample ``y``           6 s     -32 to 31        lane input
+A priori ``La(v)``     5 s     -16 to 15        lane input, ``La(0) = 0``
+Tap ``h``              6 s     -32 to 31        TAPS register
+Level ``L[i]``         8 s     -128 to 127      sum of signed taps, saturated
+Error ``e``            9 s     -159 to 159      ``y - L[i]``
+Distance ``d``         7 u     0 to 127         ``min(e*e >> 3, 127)``
+Raw metric ``raw``     10 s    -270 to 15       ``La(v) - d1 - d2``
+Branch metric          6 u     0 to 42          ``max(0, raw - top + B)``
+State metric           8 u     modulo 256       ACS result
+Normalized metric      8 s     -84 to 84        metric minus state 0's
+Transition sum         9 s     -168 to 210      alpha + gamma + beta
+Posterior ``LLR(v)``   10 s    -378 to 378      ``M(v) - M(0)``
+Extrinsic ``Le(v)``    6 s     -32 to 31        ``LLR(v) - La(v)``, saturated
+=====================  ======  ===============  ===============================
+
+Ideal levels
+------------
+
+Level index ``i`` has four bits, bit 3 for ``x(k)`` down to bit 0 for
+``x(k-3)``. Level ``L[i]`` is the sum of ``+h(j)`` where bit ``3 - j`` of
+``i`` is 1 and ``-h(j)`` where it is 0. The sum lies between -128 and +128, and
+only +128 saturates, to +127. The table of 16 levels is rebuilt after every
+configuration load and sent to every engine as 128 bits, level ``i`` in bits
+``8i+7`` to ``8i``.
+
+Branch metrics
+--------------
+
+Noise variance is kept out of the branch metrics, so the a priori and
+extrinsic LLRs are in the detector's metric units and the LDPC decoder applies
+the scale. One metric unit is one unit of the a priori input and eight units
+of squared sample error.
+
+For each symbol, the distance of each sample to each of the 16 levels is
+``d = min((y - L[i])^2 >> 3, 127)``. A distance of 127 therefore means an
+error of 32 or more. The raw metric of the branch from state ``s`` with symbol
+``v`` is
+
+.. math::
+
+   raw(s, v) = La(v) - d_1[\{v_1, s\}] - d_2[\{v_0, v_1, s_2, s_1\}]
+
+Let ``top`` be the largest raw metric of the 32 branches. The branch metric is
+``gamma(s, v) = max(0, raw(s, v) - top + B)`` with ``B = 42``. The most likely
+branch therefore always has metric B, and branches more than B below it are
+floored at 0. Offsetting by the largest value keeps the resolution of the
+likely branches, where offsetting by the smallest and saturating would clip
+them.
+
+State metrics
+-------------
+
+State metrics are 8-bit modulo numbers. Metric ``m1`` is taken as not less
+than ``m2`` when bit 7 of ``(m1 - m2) mod 256`` is 0. The forward, warm-up and
+backward recursions are
+
+.. math::
+
+   \alpha_{t+1}(s') = \max_{s \to s'} \left( \alpha_t(s) + \gamma_t(s, v) \right)
+
+   \beta_t(s) = \max_{s \to s'} \left( \beta_{t+1}(s') + \gamma_t(s, v) \right)
+
+each sum taken modulo 256. The largest of the four candidates is found by
+comparing the first two and the last two candidates and then the two winners.
+Because the comparison is exact (see below), the value of the maximum does not
+depend on the order, so the reference model and the RTL agree bit for bit.
+
+Modulo bound
+------------
+
+The comparison is exact while every two values compared differ by less than
+128. The bound is proved here for the forward recursion, and the backward and
+warm-up recursions follow in the same way.
+
+1. Every branch metric lies in [0, B], by the floor and by ``raw <= top``.
+   This holds for every input, including samples, taps and a priori values at
+   their extremes, because the offset and the floor are applied after the
+   saturation of the distances.
+2. Let ``A`` be the largest metric at step t. Every state at step t+2 can be
+   reached from the state holding ``A`` by a two-step path whose branch
+   metrics are at least 0, so every metric at t+2 is at least ``A``. No path
+   gains more than 2B in two steps, so every metric at t+2 is at most
+   ``A + 2B``. After one step from the all-zero start the spread is at most B.
+   The spread of the state metrics is therefore at most 2B = 84 at every step.
+3. An ACS candidate adds a branch metric of at most B, so the candidates of
+   all states lie within 3B = 126 < 128 of each other.
+
+At the extreme inputs (samples of -32 and 31, taps of -32 and 31, a priori
+values of -16 and 15) the distances saturate and the raw metrics reach -270
+and 15, and the floor still holds every branch metric in [0, 42]. The directed
+extreme-input run of the testbench drives these values and compares every
+output with the reference model.
+
+Symbol LLRs
+-----------
+
+For the symbol at position t the LLR unit first normalizes the forward metric
+``alpha_t`` and the backward metric ``beta_{t+1}`` against state 0. The
+difference is exact as a signed 8-bit number, because the spread is at most
+2B. For each branch it forms the transition sum
+
+.. math::
+
+   m(s, v) = \hat\alpha_t(s) + \gamma_t(s, v) + \hat\beta_{t+1}(s')
+
+and for each symbol value the largest sum over its eight branches,
+``M(v)``. The posterior LLR is ``LLR(v) = M(v) - M(0)`` and the extrinsic LLR
+is ``Le(v) = sat6(LLR(v) - La(v))`` for v from 1 to 3, saturated to -32 and
+31. The hard symbol is the value with the largest ``M(v)``, the lowest value
+winning a tie.
+
+Window schedule
+===============
+
+Banks and periods
+-----------------
+
+Each engine keeps its input in four single-port 64x28 banks, one window of 64
+symbols each. A bank word holds the 27 lane bits and the last-symbol tag of the
+sector quarter (bit 27). Window w is held in bank ``w mod 4``. Time is divided
+into periods of 64 cycles, numbered with the window that is written in them.
+In period P the engine writes window P and runs three recursions in lockstep,
+each reading one bank once per cycle, as the table below shows.
+
+=========  ==================  ===========  =====================================
+Recursion  Window read          Order        Result
+=========  ==================  ===========  =====================================
+Warm-up    P-1                 descending   beta at the start of window P-1,
+                                            from all-zero metrics
+Forward    P-2                 ascending    alpha of window P-2, written to the
+                                            forward-metric store
+Backward   P-3                 descending   beta of window P-3, starting from
+                                            the warm-up result of period P-1
+=========  ==================  ===========  =====================================
+
+Every bank sees exactly one access per cycle in steady state. A period P
+starts in the cycle after the last write of window P-1, and the first write of
+window P follows the last backward read of period P-1 by one cycle.
+
+Sector quarters
+---------------
+
+A sector quarter is a whole number of windows, given by the QUARTER register
+(interface specification). The forward recursion starts from all-zero metrics
+at the first window of a quarter, since engines 1 to 3 start mid-sector. The
+backward recursion of the last window of a quarter starts from all-zero
+metrics with no warm-up. Each bank slot carries a valid and a last flag. The
+warm-up of period P is skipped when window P-1 is absent or window P-2 is the
+last of its quarter.
+
+Period grid
+-----------
+
+A period runs while any of its three recursions has work, so after the last
+window of a quarter the periods go on without new input (flush). The engines
+never stall inside a period. A period starts only when its input windows are
+complete and the output side has room for the window it will write
+(section 7.3).
+
+The period grid never waits for a new sector. While windows are in flight, the
+first symbol of a new sector is accepted only in the cycle that puts its bank
+write in the first write cycle of a period, and ``smp_ready`` is low until
+then. Back-to-back sectors therefore continue without a bubble, and a gap
+between sectors delays neither the flush nor the previous sector's LLRs. When
+the detector is empty, the grid restarts with the next sector.
+
+Pipeline
+========
+
+Stages
+------
+
+The stages of one recursion are counted from the cycle in which the bank
+address of its symbol is presented (stage 0). The table below gives each stage
+of the backward path, which feeds the LLR unit. The forward and warm-up paths
+have the same stages 0 to 4.
+
+=======  ===================================================================
+Stage    Work
+=======  ===================================================================
+0        bank address register
+1        bank read, sample errors, squares and saturation, distance sums
+2        raw metrics and their maximum
+3        offset and floor, branch metric register
+4        ACS update; the forward path writes its store word, the backward
+         path presents its store read address
+5        store read data, bank-select multiplexer, normalization
+6        transition sums
+7        eight-way maximum trees
+8        posterior and extrinsic LLRs, saturation, hard symbol, output
+         register
+9        reorder bank write
+=======  ===================================================================
+
+The stage table sets D, the number of cycles from a period start to its first
+reorder write, to 9.
+
+Forward-metric store
+--------------------
+
+The store holds two windows on two ``fakeregfile_64x64`` two-ports, window w
+in bank ``w mod 2``. Each 64-bit word holds the eight 8-bit forward metrics at
+the start of its symbol, state s in bits ``8s+7`` to ``8s``, so the LLRs of a
+window read only their own bank. The forward path writes word t of its window
+in its stage 4, while its ACS register holds ``alpha_t``. The backward path
+reads word t in its stage 4, and the data arrive in stage 5.
+
+The write port and the read port each select a bank that is fixed for a
+period. The select travels with the data through the pipeline, since the
+forward pass of period P-1 still writes the last words of its window during
+the first four cycles of period P.
+
+Period boundary
+---------------
+
+The table below follows one engine across the boundary between period P-1 and
+period P with continuous input. Cycle numbers are within period P. The last
+word of window P-3 is written at the end of cycle 3 and read at the end of
+cycle 4, one cycle later. A read of an address in the cycle it is written
+never occurs, and the directed store test checks this boundary.
+
+=======  ========================================  ====================================
+Cycle    Forward path                              Backward path
+=======  ========================================  ====================================
+0        address of window P-2 position 0; stage   address of window P-3 position 63
+         4 of window P-3 position 60 writes
+         word 60
+1        stage 4 of position 61 writes word 61     stage 1
+2        stage 4 of position 62 writes word 62     stage 2
+3        stage 4 of position 63 writes word 63     stage 3
+         to bank (P-3) mod 2
+4        stage 4 of window P-2 position 0 writes   stage 4: reads word 63 of bank
+         word 0 to bank (P-2) mod 2                (P-3) mod 2, ACS starts from the
+                                                   warm-up result
+5        stage 4 of position 1 writes word 1       stage 5: word 63 arrives
+=======  ========================================  ====================================
+
+In cycle 4 the backward ACS takes its starting metrics from the warm-up
+register, which finished window P-2's start metric in cycle 3, and the warm-up
+ACS restarts from all-zero metrics for window P-1.
+
+Latency
+-------
+
+The latency bound is 272 cycles from the input handshake of a symbol to the
+output handshake of its LLRs, with ``llr_ready`` held high and no gap in
+``smp_valid`` inside a sector. Gaps between sectors are allowed. The LLRs of
+window q need the samples of windows q+1 and q+2, so a gap inside a sector
+delays the symbols before it by the length of the gap.
+
+The structure costs 254 cycles. The last symbol of window q+2 arrives 191
+cycles after the first symbol of window q, and the backward pass then needs 63
+more cycles to reach position 0, after which positions leave in order. The
+pipeline budget below adds 15 cycles, for a bound of 269.
+
+=================================================  ======
+Stage                                              Cycles
+=================================================  ======
+Top input register and engine input register       2
+Period start after the last write of window P-1    1
+Bank read and BMU stage 1, BMU stages 2 and 3      3
+Backward ACS                                       1
+LLR unit, including its output register            4
+Reorder bank write                                 1
+Reorder read, output register, output handshake    3
+Total over the structural 254 cycles               15
+=================================================  ======
+
+Top level
+=========
+
+Input stage
+-----------
+
+The input stage registers ``smp_ready``, holds a skid register, tags the last
+symbol of each sector quarter from the quarter length, and fans the four lanes
+out to the engines. All four lanes move on one handshake, so every sector is
+split into four equal quarters and lane k carries quarter k to engine k.
+
+Configuration
+-------------
+
+Registers live in the ``hclk`` domain. Configuration crosses to ``clk`` by a
+four-phase request and acknowledge. When the ``hclk`` side raises the request
+it also loads a held copy of the taps and the quarter length, a register
+without reset that nothing else writes. The ``clk`` side copies the held copy
+into its working registers before it acknowledges, and only the ``hclk`` side
+raises a request. A write of 1 to the APPLY bit raises one, and so does a load
+that the ``clk`` side asks for after a detector reset, by a synchronized
+level.
+
+For an apply, the input stage stops accepting at the next sector boundary,
+waits until every engine is empty, loads the new taps and quarter length,
+rebuilds the level table and resumes.
+
+Output flow control
+-------------------
+
+The backward pass writes window q into its engine's reorder bank in descending
+order, and the drain reads it in ascending order once position 0 is written.
+Each engine has two single-port 64x21 reorder banks, window q in bank
+``q mod 2``, and each bank alternates 64 cycles of writes with 64 cycles of
+reads. Because the engines cannot stall, the drain reads into an output FIFO
+whenever the FIFO has room, independent of ``llr_ready``.
+
+A period may start only if the reorder slot that it will write will be drained
+before its first write. The condition is computed L = 2 cycles ahead by the
+top and registered into each engine as ``llr_room``, so it counts every read
+still owed from the decision cycle on, and the FIFO holds them all if
+``llr_ready`` falls right after the decision. The FIFO is therefore at least
+D + L + 1 = 12 entries deep, and it passes data straight through when empty,
+so it adds no cycle to the latency.
+
+Resets
+------
+
+The detector reset ``rst_n`` is asserted asynchronously and released
+synchronously by a two-stage synchronizer. It must last at least four ``clk``
+cycles. A detector reset alone discards every symbol and LLR in flight and
+leaves the AHB registers unchanged. ``smp_ready`` and ``llr_valid`` are gated
+by the synchronized reset, which asserts asynchronously, so neither port
+completes a transfer at the first edge after ``rst_n`` falls. After the reset
+the detector asks for a load of the current register values, and
+``smp_ready`` rises only when it has them. The synchronized reset is ORed into
+every clock-gate enable, so that it reaches flops behind closed gates. Every
+other ``clk`` flop uses a synchronous reset.
+
+An AHB reset alone returns the registers to their reset values, returns the
+``hclk`` side of the handshake to idle, and leaves the detector running on its
+loaded configuration until the next apply. ``hresetn`` is released
+synchronously to ``hclk`` by the AHB system, so it is used as a synchronous
+reset without a second synchronizer, and a transfer in the first cycle after
+its release is served. Each side of the handshake returns to idle on its own
+reset, so a reset of either domain can neither start a load nor tear one.
+
+Memories
+========
+
+The block places 32 SRAMs from the ASAP7 platform, listed in the table below.
+Every macro sits behind a wrapper module and has a behavioural model of its
+own, since the platform's models are empty or have other ports.
+
+==========================  ===================  ==========  ===  =====
+Use                         Macro                Per engine  Top  Total
+==========================  ===================  ==========  ===  =====
+Sample and a priori banks   ``fakeram7_64x28``   4                16
+Forward-metric store        ``fakeregfile_64x64`` 2               8
+Reorder banks               ``fakeram7_64x21``              8     8
+==========================  ===================  ==========  ===  =====
+
+The release withdraws the 128x64 two-port register file that the store was
+first planned on. The store is rebanked onto two 64x64 two-ports at the same
+latency. The kit set-up script makes a run-time copy of the platform without
+the withdrawn shape, and every flow step reads the platform from that copy.
+
+The SRAM timing views are typical only, so every timing figure that rests on
+them is an estimate.
+
+Clocking, scan and power
+========================
+
+``clk`` enters on the west edge and ``hclk`` on the south edge. Each engine
+builds its own tree from its clock pin, and the top balances the engines'
+pins, its own registers and the reorder banks against the engines' insertion
+delay. The recursion units, the LLR unit and the reorder and output logic have
+architectural clock gates, each a wrapper around the platform's ICG with its
+test enable on ``scan_en``.
+
+Scan is full. Every flop except the reset synchronizer is a scan flop, with
+chains per clock domain and no chain ending on a synchronizer's first stage.
+Each engine has four chains, and the top passes them through with its own
+``clk`` and ``hclk`` chains. In ``shift`` mode ``test_mode`` and ``scan_en``
+are held at 1 and both clocks run at 100 MHz.
+
+Power is on M8 and M9 at the top, and each engine has its own grid up to M6
+with its supply pins on M6. The static IR-drop limit of 3% per rail is shared
+as 2.5% at the top and 0.5% inside an engine, since the drops of the two
+levels add.
