@@ -271,6 +271,14 @@ Port               Dir    Width  Function
 ``out_valid``      out    1      an LLR word for the reorder bank
 ``out_position``   out    6      its position in the window
 ``out_window``     out    1      its window parity, the reorder bank select
-``out_last``       out    1      its window is the last of the quarter
+``out_last``       out    1      the word is the last symbol of its sector quarter
 ``out_data``       out    20     the LLR lane bits as on ``llr_data``
+``busy``           out    1      a period runs or a symbol is in the engine's pipeline
 =================  =====  =====  ========================================================
+
+A beat presented on ``lane_valid`` is written into its bank in the next cycle,
+from the engine's port register. The engine takes a beat in any cycle, so the
+top presents beats only as the sample acceptance rules of the detector
+specification allow. The out ports of one window carry positions 63 down to 0
+in consecutive cycles, and the reorder bank takes each word in the cycle that
+it is presented.

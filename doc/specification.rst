@@ -127,9 +127,11 @@ backward recursions are
 
    \beta_t(s) = \max_{s \to s'} \left( \beta_{t+1}(s') + \gamma_t(s, v) \right)
 
-each sum taken modulo 256. The largest of the four candidates is found by
-comparing the first two and the last two candidates and then the two winners.
-Because the comparison is exact (see below), the value of the maximum does not
+each sum taken modulo 256. The candidates are ordered by the index of the
+predecessor ``s`` in the forward recursion and by the index of the successor
+``s'`` in the backward and warm-up recursions. The largest of the four is found
+by comparing the first two and the last two candidates and then the two
+winners. Because the comparison is exact (see below), the value of the maximum does not
 depend on the order, so the reference model and the RTL agree bit for bit.
 
 Modulo bound
@@ -173,8 +175,9 @@ difference is exact as a signed 8-bit number, because the spread is at most
 and for each symbol value the largest sum over its eight branches,
 ``M(v)``. The posterior LLR is ``LLR(v) = M(v) - M(0)`` and the extrinsic LLR
 is ``Le(v) = sat6(LLR(v) - La(v))`` for v from 1 to 3, saturated to -32 and
-31. The hard symbol is the value with the largest ``M(v)``, the lowest value
-winning a tie.
+31. The difference before saturation lies between -393 and 394 and is formed
+exactly in 10 bits. The hard symbol is the value with the largest ``M(v)``,
+the lowest value winning a tie.
 
 Window schedule
 ===============
@@ -183,11 +186,13 @@ Banks and periods
 -----------------
 
 Each engine keeps its input in four single-port 64x28 banks, one window of 64
-symbols each. A bank word holds the 27 lane bits and the last-symbol tag of the
-sector quarter (bit 27). Window w is held in bank ``w mod 4``. Time is divided
-into periods of 64 cycles, numbered with the window that is written in them.
-In period P the engine writes window P and runs three recursions in lockstep,
-each reading one bank once per cycle, as the table below shows.
+symbols each. A bank word holds the 27 lane bits and, in bit 27, the tag that
+marks the last symbol of a sector quarter. Window w is held in bank
+``w mod 4``. Time is divided into periods, numbered with the window that is
+written in them. A period has 64 read cycles and lasts longer only while it
+waits for its window or for room on the output side. In period P the engine
+writes window P and runs three recursions in lockstep, each reading one bank
+once per cycle, as the table below shows.
 
 =========  ==================  ===========  =====================================
 Recursion  Window read          Order        Result
@@ -211,25 +216,26 @@ A sector quarter is a whole number of windows, given by the QUARTER register
 (interface specification). The forward recursion starts from all-zero metrics
 at the first window of a quarter, since engines 1 to 3 start mid-sector. The
 backward recursion of the last window of a quarter starts from all-zero
-metrics with no warm-up. Each bank slot carries a valid and a last flag. The
-warm-up of period P is skipped when window P-1 is absent or window P-2 is the
-last of its quarter.
+metrics with no warm-up. The sequencer keeps a valid and a last flag for each
+window in flight. The warm-up of period P runs only when window P-2 is present
+and not the last of its quarter, because only then does a backward pass start
+from its result. Window P-1 is always present in that case.
 
 Period grid
 -----------
 
-A period runs while any of its three recursions has work, so after the last
+A period runs while any window in flight still has work, so after the last
 window of a quarter the periods go on without new input (flush). The engines
 never stall inside a period. A period starts only when its input windows are
-complete and the output side has room for the window it will write
-(section 7.3).
+complete and the output side has room for the window it will write. The exact
+rules are given in `Control`_.
 
 The period grid never waits for a new sector. While windows are in flight, the
 first symbol of a new sector is accepted only in the cycle that puts its bank
 write in the first write cycle of a period, and ``smp_ready`` is low until
 then. Back-to-back sectors therefore continue without a bubble, and a gap
 between sectors delays neither the flush nor the previous sector's LLRs. When
-the detector is empty, the grid restarts with the next sector.
+the engines have stopped, the grid restarts with the next sector.
 
 Pipeline
 ========
@@ -246,18 +252,25 @@ have the same stages 0 to 4.
 Stage    Work
 =======  ===================================================================
 0        bank address register
-1        bank read, sample errors, squares and saturation, distance sums
-2        raw metrics and their maximum
-3        offset and floor, branch metric register
+1        bank read and bank multiplexer, sample errors, saturated squared
+         distances to the 16 levels
+2        distance sums of the 32 branches, smallest sum of each symbol value
+3        largest raw metric, offset and floor, branch metric register
 4        ACS update; the forward path writes its store word, the backward
          path presents its store read address
-5        store read data, bank-select multiplexer, normalization
-6        transition sums
-7        eight-way maximum trees
+5        store read data, bank-select multiplexer, normalization, transition
+         sums
+6        first two levels of the eight-way maximum trees
+7        last level of the maximum trees
 8        posterior and extrinsic LLRs, saturation, hard symbol, output
          register
 9        reorder bank write
 =======  ===================================================================
+
+The largest raw metric is taken as the largest of the four values ``La(v)``
+minus the smallest distance sum of symbol v, which equals the largest of the
+32 raw metrics and leaves stage 2 with no subtraction. The a priori LLRs travel
+with the branch metrics and leave the BMU in the same register.
 
 The stage table sets D, the number of cycles from a period start to its first
 reorder write, to 9.
@@ -275,7 +288,13 @@ reads word t in its stage 4, and the data arrive in stage 5.
 The write port and the read port each select a bank that is fixed for a
 period. The select travels with the data through the pipeline, since the
 forward pass of period P-1 still writes the last words of its window during
-the first four cycles of period P.
+the first four cycles of period P. The store registers the read select in the
+cycle of the read and changes it only on a read, so its read data hold between
+reads as a bank's output does.
+
+The banks return unknown data for a read of the word written at the same edge.
+Write and read may meet in one bank only at different addresses, and the
+register-file wrapper asserts this in simulation.
 
 Period boundary
 ---------------
@@ -339,10 +358,14 @@ Top level
 Input stage
 -----------
 
-The input stage registers ``smp_ready``, holds a skid register, tags the last
-symbol of each sector quarter from the quarter length, and fans the four lanes
-out to the engines. All four lanes move on one handshake, so every sector is
-split into four equal quarters and lane k carries quarter k to engine k.
+The input stage registers ``smp_ready``, tags the last symbol of each sector
+quarter from the quarter length, and sends each beat to the engines through a
+lane register per engine. All four lanes move on one handshake, so every
+sector is split into four equal quarters and lane k carries quarter k to
+engine k. A skid register holds a beat that opens a window inside a sector
+while the engines cannot write it yet. The input stage decides what the
+engines can write from its own copy of the engines' sequencer (see
+`Sample acceptance`_).
 
 Configuration
 -------------
@@ -367,16 +390,18 @@ The backward pass writes window q into its engine's reorder bank in descending
 order, and the drain reads it in ascending order once position 0 is written.
 Each engine has two single-port 64x21 reorder banks, window q in bank
 ``q mod 2``, and each bank alternates 64 cycles of writes with 64 cycles of
-reads. Because the engines cannot stall, the drain reads into an output FIFO
-whenever the FIFO has room, independent of ``llr_ready``.
+reads. The four engines run in lockstep, so the drain reads the same position
+of all four lanes in one cycle and merges them into one LLR beat. Because the
+engines cannot stall, the drain reads into an output FIFO whenever the FIFO
+has room, independent of ``llr_ready``.
 
-A period may start only if the reorder slot that it will write will be drained
-before its first write. The condition is computed L = 2 cycles ahead by the
-top and registered into each engine as ``llr_room``, so it counts every read
-still owed from the decision cycle on, and the FIFO holds them all if
-``llr_ready`` falls right after the decision. The FIFO is therefore at least
-D + L + 1 = 12 entries deep, and it passes data straight through when empty,
-so it adds no cycle to the latency.
+A period may start only if the reorder bank that it will write is drained
+before its first write. The top computes this condition L = 2 cycles ahead and
+registers it into each engine as ``llr_room``. It counts every read still owed
+from the decision cycle on, so the FIFO holds them all if ``llr_ready`` falls
+right after the decision. The FIFO passes data straight through when it is
+empty, so it adds no cycle to the latency. Its depth and the exact rule are
+given in `Output room`_.
 
 Resets
 ------
@@ -400,6 +425,164 @@ reset without a second synchronizer, and a transfer in the first cycle after
 its release is served. Each side of the handshake returns to idle on its own
 reset, so a reset of either domain can neither start a load nor tear one.
 
+Control
+=======
+
+Sequencer
+---------
+
+Each engine has its own sequencer, and all four see the same lane handshake,
+quarter-end tag and ``llr_room``, so they run in lockstep. A sequencer works on
+the engine's port registers and writes a beat into its bank in the cycle in
+which the port register holds it. Its registers are listed below.
+
+=================  =====  ====================================================
+Register           Bits   Meaning
+=================  =====  ====================================================
+``running``        1      a period is in progress
+``phase``          7      read cycle of the period, 0 to 63, then 64 while the
+                          period waits to end
+``window``         2      bank of window P, the window being written
+``write_count``    7      beats written into window P
+``in_sector``      1      the last beat written was not the last of its quarter
+``slot_valid``     3      windows P-1 to P-3 hold beats
+``slot_last``      4      windows P to P-3 end their quarter
+=================  =====  ====================================================
+
+Period start
+------------
+
+The terms below are evaluated in every cycle n of an engine. A beat written in
+cycle n counts towards window P.
+
+================  ============================================================
+Term              Condition in cycle n
+================  ============================================================
+Period end        ``running`` is high and ``phase`` is 63 or 64
+Window ready      window P holds 64 beats, or it holds none and ``in_sector``
+                  is low
+Work              window P, P-1 or P-2 holds beats
+================  ============================================================
+
+When period end, window ready, work and ``llr_room`` all hold, cycle n+1 is
+cycle 0 of period P+1. When period end and window ready hold without work, the
+engine stops and its bank pointer still advances. A stopped engine starts a
+period with its next beat, and the cycle of that beat's bank write is cycle 0.
+No window is present in such a period, so it reads nothing.
+
+In cycles 0 to 63 of period P the recursions read position ``phase``
+(forward) or ``63 - phase`` (warm-up and backward). The table below gives when
+each recursion runs and where it starts.
+
+=========  ==================================  ===============================
+Recursion  Runs when                           Starts from zero when
+=========  ==================================  ===============================
+Warm-up    window P-2 is present and not last  always, at position 63
+Forward    window P-2 is present               window P-3 is absent or last
+Backward   window P-3 is present               the tag of position 63 is set
+=========  ==================================  ===============================
+
+After the last window L of a quarter, with no new sector, periods L+1 to L+3
+run without input and the engines stop at the end of period L+3.
+
+Sample acceptance
+-----------------
+
+A beat taken at the port in cycle m is in the lane registers in cycle m+1 and
+in the engines' port registers in cycle m+2, when it is written into its bank.
+The input stage holds a copy of the sequencer, fed from the lane register of
+engine 0 and the ``llr_room`` register of engine 0. The copy sees every input
+one cycle before the engines do, so it runs exactly one cycle ahead of them.
+A beat enters the lane registers only if the copy can write it in the next
+cycle, as the table below gives.
+
+==========================================  ===================================
+Beat                                        Written in
+==========================================  ===================================
+Any beat but the first of its window        any cycle
+First beat of a window inside a sector      any cycle of its period, from
+                                            cycle 0 on
+First beat of a sector                      cycle 0 of a period, or any cycle
+                                            while the engines are stopped
+==========================================  ===================================
+
+The first beat of a window inside a sector waits in the skid register when it
+cannot be written yet, and ``smp_ready`` is low while the skid register is
+full. The first beat of a sector never waits, because its latency counts from
+its handshake. ``smp_ready`` for cycle m is therefore prepared in cycle m-1
+for both beats that can be at the port in cycle m: the beat at the port in
+cycle m-1 if it is not taken, and the beat behind it if it is. For the first
+beat of a sector, ``smp_ready`` is high in cycle m only if the copy will start
+a period at the end of cycle m, or will be stopped in cycle m+1 with no beat
+arriving. When the last beat of a sector is taken in cycle m-1, it completes
+its window at period end, and the next period starts at the end of cycle m if
+``llr_room`` is high in cycle m. Back-to-back sectors therefore pass without a
+bubble.
+
+``smp_ready`` is low while ``loaded`` is low, and for the first beat of a
+sector while ``pause`` is high. ``drained`` is high when ``pause`` is high,
+``smp_ready`` is low, the next beat starts a sector, the skid and lane
+registers are empty, the copy has stopped and no engine reports ``busy``. An
+engine's ``busy`` register is high while its sequencer runs or any stage of
+its recursions or LLR unit holds a symbol.
+
+Output room
+-----------
+
+An engine's stage-8 LLR register is its output port, and the top writes the
+word into the reorder bank in the next cycle (stage 9). A reorder bank is full
+from the cycle of its position-0 write until the read of its position 63 is
+taken. In each cycle the drain takes a read of the older full bank, or of a
+bank whose position 0 is being written, if a slot is free. A taken read
+presents its address in the next cycle, and its data arrive one cycle later.
+Arriving data go to the output register when the FIFO is empty and the
+register is free or being taken, and into the FIFO otherwise.
+
+A slot is held from the cycle a read is taken until its beat leaves the port.
+There are 14 slots, the 13 FIFO entries and the output register, and a read is
+taken only while fewer than 14 are held.
+
+In cycle d the top sets the next ``llr_room`` high when the held slots plus
+the reads owed are at most 14. The reads owed are those not yet taken of the
+reorder bank that the next period will write, which is the bank with the
+parity of the copy's window P. ``llr_room`` is registered in cycle d+1 and in the engines'
+port registers in cycle d+2, and a period that starts at the end of cycle d+2
+writes its first reorder word in cycle d+12. All owed reads present their
+addresses by cycle d+11 even if no beat leaves the port from cycle d on,
+because every one of them has a slot. In steady state a decision sees three
+held slots (the address stage, the data stage and the output register) and 11
+owed reads.
+
+D + L + 1 = 12 reads of the old window present their addresses from cycle d
+on. The decision does not use ``llr_ready`` of cycle d, so it cannot count on
+the output register leaving in that cycle, and the FIFO holds 13 entries, one
+more than D + L + 1. An assertion in the output stage checks that the FIFO
+never overflows.
+
+Port outputs and clock gates
+----------------------------
+
+``smp_ready`` is its register ANDed with the synchronized reset, and so is
+``llr_valid``. ``llr_data`` is the output register ANDed with ``llr_valid``,
+so it is zero whenever ``llr_valid`` is low, during a reset too. EMPTY is high
+when the input stage holds no beat and its copy has stopped, no engine reports
+``busy``, no reorder bank is full and no slot is held.
+
+Each clock gate opens for the stages that its flops capture, as the table
+below gives. Every enable is ORed with the synchronized reset, which in an
+engine is its port register of ``rst_n``.
+
+==================  ==========================================================
+Clock gate          Open while
+==================  ==========================================================
+Warm-up             a warm-up symbol is in stage 1, 2, 3 or 4
+Forward             a forward symbol is in stage 1, 2, 3 or 4
+Backward            a backward symbol is in stage 1, 2, 3 or 4
+LLR unit            a backward symbol is in stage 4, 5, 6, 7 or 8
+Reorder and output  engine 0 writes a reorder word, a reorder bank is full or
+                    a slot is held
+==================  ==========================================================
+
 Memories
 ========
 
@@ -407,13 +590,13 @@ The block places 32 SRAMs from the ASAP7 platform, listed in the table below.
 Every macro sits behind a wrapper module and has a behavioural model of its
 own, since the platform's models are empty or have other ports.
 
-==========================  ===================  ==========  ===  =====
-Use                         Macro                Per engine  Top  Total
-==========================  ===================  ==========  ===  =====
-Sample and a priori banks   ``fakeram7_64x28``   4                16
-Forward-metric store        ``fakeregfile_64x64`` 2               8
-Reorder banks               ``fakeram7_64x21``              8     8
-==========================  ===================  ==========  ===  =====
+==========================  =====================  ==========  ===  =====
+Use                         Macro                  Per engine  Top  Total
+==========================  =====================  ==========  ===  =====
+Sample and a priori banks   ``fakeram7_64x28``     4                16
+Forward-metric store        ``fakeregfile_64x64``  2                8
+Reorder banks               ``fakeram7_64x21``                 8    8
+==========================  =====================  ==========  ===  =====
 
 The release withdraws the 128x64 two-port register file that the store was
 first planned on. The store is rebanked onto two 64x64 two-ports at the same

@@ -1,0 +1,120 @@
+==================================
+Rinkite-DET Design Review Findings
+==================================
+
+.. sectnum::
+
+Findings
+========
+
+The plan was reviewed against the requirements before design work started.
+Each finding below was shown with a concrete failing case, and the plan was
+changed before the RTL was written. The last column names the testbench run
+or the flow run that exercises the case. Run names are those of the top-level
+testbench (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Sector A's last beat is taken at cycle 0 and its flush period starts
+       at cycle 3. Sector B's first beat arrives at cycle 30. A grid that
+       waits for B's first window starts the next period at 96 instead of 67,
+       and A's last two windows leave at 297 cycles.
+     - serious
+     - The period grid never waits for a new sector. A new sector's first
+       beat is taken only in the cycle that puts its bank write in the first
+       write cycle of a period (specification, Window schedule). The bound is
+       stated for gap-free input inside a sector.
+     - ``gaps`` (gaps of several lengths between sectors, each symbol held to
+       272 cycles), ``workload``
+   * - R2
+     - With an output FIFO of depth D, each period slips by L cycles once the
+       start condition is registered, giving 7.76 bits per cycle and 274
+       cycles of latency.
+     - serious
+     - The FIFO holds at least D + L + 1 = 12 entries, ``llr_room`` counts
+       every owed read, and an empty FIFO passes data straight through
+       (specification, Output flow control).
+     - ``workload`` (throughput and latency figures), ``stalls`` (random
+       ``llr_ready`` stalls, nothing lost, repeated or reordered)
+   * - R3
+     - After one completed apply, an AHB reset clears a toggle request, the
+       ``clk`` side sees a change and loads the reset values. A detector
+       reset after an even number of applies loads unheld registers, and a
+       concurrent write can tear the quarter length.
+     - serious
+     - Four-phase handshake in which each side returns to idle on its own
+       reset, only ``hclk`` raises the request, and a held copy without reset
+       carries the data, copied by ``clk`` before it acknowledges
+       (specification, Configuration).
+     - ``reset_detector``, ``reset_ahb`` (each reset alone during a load and
+       in mid-traffic, configuration in use checked afterwards), ``apply``
+   * - R4
+     - ``hresetn`` rises before ``hclk`` edge 0 and a write address phase
+       comes at edge 1. Behind a second synchronizer the address-phase
+       registers are still in reset, and the write is dropped while
+       ``hreadyout`` shows OKAY.
+     - serious
+     - ``hresetn`` is released synchronously by the AHB system and is used as
+       a synchronous reset without a second synchronizer (specification,
+       Resets).
+     - ``reset_ahb`` (a transfer in the first ``hclk`` cycle after
+       ``hresetn`` rises)
+   * - R5
+     - At power-up the engines are idle, so every clock-gate enable is 0
+       through the reset, and flops behind the gates never see a reset edge.
+       A valid bit that powers up at 1 writes a stray word into a reorder
+       bank.
+     - serious
+     - The synchronized reset is ORed into every clock-gate enable, and the
+       reset lasts at least four ``clk`` cycles (specification, Resets).
+     - ``reset_detector`` (a detector reset while the output logic is gated);
+       the four-state simulation after reset is a sign-off script that is
+       not written yet
+   * - R6
+     - One engine carries 16 mW of macro power in about 6,800 um2 of core.
+       Scaling the kit's measured case gives about 4.0% of static drop at the
+       top against a 2% share.
+     - serious (estimate)
+     - The 3% limit is shared as 2.5% at the top and 0.5% in an engine, and
+       each bump feeds over its pad footprint at a pitch chosen from the
+       power density.
+     - ``signoff`` ir at both levels with the bump positions as power
+       sources; not run yet, because no level is routed
+   * - R7
+     - ``rst_n`` falls between edges while ``smp_valid`` is 1, and a
+       registered ``smp_ready`` with a synchronous reset is still 1 at the
+       next edge, so a transfer completes into logic already in reset.
+     - minor
+     - ``smp_ready`` and ``llr_valid`` are gated by the asynchronously
+       asserted synchronized reset (specification, Resets).
+     - ``reset_detector`` (no transfer completes at or after the first edge
+       after ``rst_n`` falls)
+   * - R8
+     - Raw metrics {0, -20, -60, -60} offset by their minimum and saturated
+       become {42, 40, 0, 0}, which shrinks the margin between the two best
+       symbols from 20 to 2.
+     - minor
+     - Branch metrics are offset so that the largest equals B and floored at
+       0, giving {42, 22, 0, 0} (specification, Branch metrics).
+     - ``extremes`` and every other run compare each LLR with the reference
+       model bit for bit
+   * - R9
+     - With B at most 42, a 5-bit a priori term spans 31 units and leaves 11
+       for the two squared distances.
+     - minor
+     - No change to the metric width, which the forward-metric word fixes at
+       8 states by 8 bits. Distances and a priori values share one scale,
+       and the offset and floor hold every branch metric within B whatever
+       the inputs, so the modulo bound holds at the extreme inputs
+       (specification, Modulo bound).
+     - ``extremes`` (samples, taps and a priori values at their extremes,
+       compared with the model); the model's own check compares the modulo
+       arithmetic with exact integer arithmetic at the same inputs
