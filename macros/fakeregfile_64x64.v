@@ -1,0 +1,39 @@
+// =============================================================================
+// fakeregfile_64x64.v
+// Behavioural model of the 64x64 two-port register file
+// =============================================================================
+
+module fakeregfile_64x64 (
+  input  wire        wclk,
+  input  wire        rclk,
+  input  wire        wen_in,
+  input  wire        ren_in,
+  input  wire [5:0]  waddr_in,
+  input  wire [5:0]  raddr_in,
+  input  wire [63:0] wdata_in,
+  input  wire [63:0] wmask_in,
+  output reg  [63:0] rdata_out
+);
+
+  reg [63:0] mem [0:63];
+
+  // Masked write
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // Both ports run on one clock in this design, so a read of the word being
+  // written at the same edge returns unknown data.
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      if (wen_in && waddr_in == raddr_in) begin
+        rdata_out <= {64{1'bx}};
+      end else begin
+        rdata_out <= mem[raddr_in];
+      end
+    end
+  end
+
+endmodule

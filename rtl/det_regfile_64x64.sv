@@ -1,0 +1,34 @@
+// =============================================================================
+// det_regfile_64x64.sv
+// Wrapper of the 64x64 two-port register file
+// =============================================================================
+
+module det_regfile_64x64 (
+  input  logic        clk,
+  input  logic        write_enable,
+  input  logic [5:0]  write_address,
+  input  logic [63:0] write_data,
+  input  logic        read_enable,
+  input  logic [5:0]  read_address,
+  output logic [63:0] read_data
+);
+
+  fakeregfile_64x64 u_macro (
+    .wclk      (clk),
+    .rclk      (clk),
+    .wen_in    (write_enable),
+    .ren_in    (read_enable),
+    .waddr_in  (write_address),
+    .raddr_in  (read_address),
+    .wdata_in  (write_data),
+    .wmask_in  ({64{1'b1}}),
+    .rdata_out (read_data)
+  );
+
+  // The macro returns unknown data for a read of the word written at the same
+  // edge, so the sequencer must never issue one.
+  always @(posedge clk) begin
+    assert (!(write_enable && read_enable && write_address == read_address));
+  end
+
+endmodule
