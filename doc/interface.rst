@@ -123,14 +123,16 @@ Map
 ---
 
 The registers are 32 bits wide and lie at the byte offsets below from the base
-of the slave. Fields not listed read as 0.
+of the slave. Fields not listed read as 0. STATUS follows the detector and has
+no reset value of its own, and SECTORS is cleared by the detector reset, not
+by ``hresetn``.
 
 =======  ===========  ======  ============  ==========================================
 Offset   Register     Access  Reset         Fields
 =======  ===========  ======  ============  ==========================================
 0x000    ID           RO      0x5244_4554   identification
 0x004    CTRL         RW      0x0000_0000   bit 0 APPLY
-0x008    STATUS       RO      0x0000_0000   bit 0 REQUEST, bit 1 LOADED, bit 2 EMPTY
+0x008    STATUS       RO      see fields    bit 0 REQUEST, bit 1 LOADED, bit 2 EMPTY
 0x010    TAPS         RW      0x040C_0C04   bits 5:0 h0, 13:8 h1, 21:16 h2, 29:24 h3
 0x014    QUARTER      RW      0x0000_003F   bits 7:0 windows per quarter minus one
 0x020    SECTORS      RO      0x0000_0000   bits 15:0 sectors delivered
@@ -143,8 +145,12 @@ Field         Meaning
 ============  =============================================================
 APPLY         A write of 1 raises a configuration request. It reads as
               REQUEST. A write of 0 changes nothing.
-REQUEST       A configuration request is in progress: from its rise until
-              the ``clk`` side has dropped its acknowledge.
+REQUEST       A configuration load is wanted or in progress. It is high
+              from an accepted write of 1 to APPLY, or from the cycle in
+              which the slave sees the detector ask for a load, until the
+              slave sees the detector's acknowledge fall. After
+              ``hresetn`` it is 0 unless the detector is still
+              acknowledging or asks for a load.
 LOADED        The detector holds a loaded configuration. Cleared by a
               detector reset and set by the load that follows.
 EMPTY         No symbol is in flight in the detector, output FIFO included.
@@ -155,8 +161,12 @@ SECTORS       Sectors whose last LLR beat has left the LLR port since the
               last detector reset, modulo 65536.
 ============  =============================================================
 
-LOADED, EMPTY and SECTORS cross from ``clk`` to ``hclk`` through
-synchronizers, so they follow the detector by up to four ``hclk`` cycles.
+LOADED, EMPTY, SECTORS and the detector's ask and acknowledge cross from
+``clk`` to ``hclk`` through two-stage synchronizers, so they follow the
+detector by up to four ``hclk`` cycles. SECTORS crosses in Gray code, so every
+read returns a count that the detector has held. The detector reset clears it
+in one step, and a read within four ``hclk`` cycles of that clear may return
+any value.
 
 AHB-Lite transfers
 ------------------
@@ -169,7 +179,8 @@ the same register in the next transfer returns the new value. ``hburst`` and
 
 The slave answers with a two-cycle ERROR response (``hreadyout`` low and
 ``hresp`` high, then ``hreadyout`` and ``hresp`` high) for each transfer in
-the table below, and the transfer changes nothing.
+the table below, and the transfer changes nothing. REQUEST is taken in the
+data phase of the write, which is the first cycle of its response.
 
 ==============================================================  ============
 Transfer                                                        Response
@@ -177,10 +188,13 @@ Transfer                                                        Response
 ``hsize`` other than word, or ``haddr[1:0]`` not zero           ERROR
 An address that is not in the map                               ERROR
 A write to ID, STATUS or SECTORS                                ERROR
-A write to TAPS or QUARTER while REQUEST is high                ERROR
-A write of 1 to APPLY while REQUEST is high                     ERROR
+A write to CTRL, TAPS or QUARTER while REQUEST is high          ERROR
 Any other transfer                                              OKAY
 ==============================================================  ============
+
+Every write to CTRL is refused while REQUEST is high, whatever its data,
+because the write data arrive only in the data phase and a zero-wait-state
+response cannot depend on them.
 
 Meeting requests
 ================
@@ -188,13 +202,18 @@ Meeting requests
 Configuration
 -------------
 
-When REQUEST rises, the held copy of TAPS and QUARTER is taken. The ``clk``
-side lets the sector in progress at its input finish, stops accepting, waits
-until every engine is empty, copies the held values, rebuilds the level table,
-acknowledges and resumes. Every sector taken before the load uses the old
-configuration, and every sector taken after it the new one. ``smp_ready`` is
-low from the end of the sector in progress until the load. The output side
+When the request rises, the slave takes the held copy of TAPS and QUARTER. The
+``clk`` side lets the sector in progress at its input finish, stops accepting,
+waits until every engine is empty, copies the held values, rebuilds the level
+table, acknowledges and resumes. Every sector taken before the load uses the
+old configuration, and every sector taken after it the new one. ``smp_ready``
+is low from the end of the sector in progress until the load. The output side
 keeps draining meanwhile.
+
+The slave raises the request only when both sides of the handshake have been
+idle for eight ``hclk`` cycles. An apply accepted before that reads as REQUEST
+at once, and its request rises when the eight cycles have passed. TAPS and
+QUARTER cannot change in between, since REQUEST is already high.
 
 Resets
 ------
@@ -208,20 +227,33 @@ Event                                Outcome
                                      low, so no transfer completes at or after the first rising
                                      edge of ``clk`` after ``rst_n`` falls. Every symbol and LLR
                                      in flight is discarded. Registers keep their values.
-``rst_n`` rises                      The detector asks for a load. The ``hclk`` side raises
-                                     REQUEST as soon as it is idle, and ``smp_ready`` rises
-                                     after the load. The first beat then starts a sector.
+                                     LOADED and SECTORS read 0 within four ``hclk`` cycles.
+``rst_n`` rises                      The detector asks for a load. REQUEST rises when the slave
+                                     sees the ask, and the request follows once the handshake
+                                     has been idle for eight ``hclk`` cycles, with the register
+                                     values of that moment. ``smp_ready`` and LOADED rise after
+                                     the load. The first beat then starts a sector.
 ``rst_n`` during a load              The detector returns to idle. A request still high is
                                      served once the reset ends, so the load completes with the
-                                     held values.
+                                     held values, even if the detector had loaded them before
+                                     the reset. A request that had already fallen is followed
+                                     by the detector's own ask, as above.
 ``hresetn`` low                      Registers return to their reset values and the ``hclk``
-                                     side of the handshake to idle. The detector keeps running
+                                     side of the handshake to idle. An apply that waits for the
+                                     eight idle cycles is dropped. The detector keeps running
                                      on its loaded configuration.
 ``hresetn`` during a load            The load either completes with the held values or does
                                      not happen, and the detector keeps a whole configuration,
-                                     never a mix.
+                                     never a mix. If the detector loads after all, its
+                                     acknowledge can keep REQUEST high for a few cycles after
+                                     ``hresetn`` rises, and writes to CTRL, TAPS and QUARTER
+                                     answer ERROR until it falls.
 First ``hclk`` cycle after           A transfer whose address phase is in that cycle is served.
-``hresetn`` rises
+``hresetn`` rises                    A write of 1 to APPLY in it is accepted unless REQUEST is
+                                     high, and its request rises after the eight idle cycles.
+Both resets together                 Both sides return to idle. After both resets end, the
+                                     detector asks for a load and takes the register reset
+                                     values, or values written before the request rises.
 ===================================  ==========================================================
 
 The detector reset must last at least four ``clk`` cycles.
@@ -235,10 +267,11 @@ resource.
 =====================================================  ======================================
 Meeting                                                Outcome
 =====================================================  ======================================
-Write to TAPS or QUARTER in the cycle that REQUEST     The write completes first. The held
-rises from a load asked for by the detector            copy is taken from the values after it.
-Two writes of 1 to APPLY                               The second one answers ERROR if the
-                                                       first is still in progress.
+Write to TAPS or QUARTER whose data phase ends at      The write completes. The held copy is
+the edge where REQUEST rises for a load asked for      taken later and holds its value.
+by the detector
+Two writes of 1 to APPLY                               The second one answers ERROR if
+                                                       REQUEST is still high.
 A new sector while the previous one flushes            The first beat is taken at the next
                                                        period start of the grid.
 A sector after the detector is empty                   Taken at once, and the grid restarts.

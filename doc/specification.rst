@@ -383,6 +383,67 @@ For an apply, the input stage stops accepting at the next sector boundary,
 waits until every engine is empty, loads the new taps and quarter length,
 rebuilds the level table and resumes.
 
+The signals of the handshake are listed below. Each crosses through a
+two-stage synchronizer and is read only after it.
+
+===============  =======  ======================================================
+Signal           Domain   Meaning
+===============  =======  ======================================================
+``request``      hclk     a held copy is ready; falls when ``acknowledge`` is
+                          seen
+``acknowledge``  clk      the held copy is loaded; falls when ``request`` is
+                          seen low
+``ask``          clk      no configuration is loaded since the detector reset
+``loaded``       clk      a configuration is loaded (STATUS.LOADED)
+``pause``        clk      ``request`` is seen and not yet acknowledged, so the
+                          input stage stops at the next sector boundary
+``drained``      clk      the input stage has stopped and every engine is empty
+===============  =======  ======================================================
+
+The ``clk`` side loads in a cycle where ``request`` is seen high,
+``acknowledge`` is low and ``drained`` is high. In that cycle the quarter
+length and the 16 levels, built from the held taps, are written, and
+``loaded`` and ``acknowledge`` rise. ``levels`` and ``quarter`` change at no
+other time. The held copy stays unchanged from the request's rise until the
+``hclk`` side has seen ``acknowledge`` fall, so the level table works straight
+from it, and the path from the held copy to the working registers needs a
+bound of one ``clk`` period, where the synchronizer gives at least two.
+
+The ``hclk`` side raises ``request`` only after ``request`` and the seen
+``acknowledge`` have both been low for eight ``hclk`` cycles. In normal
+operation the handshake alone orders the two sides, and the wait matters only
+after a reset. A request cut short by ``hresetn`` can still be seen by the
+``clk`` side for up to three ``clk`` cycles, and the acknowledge of a load made
+in that time needs up to three ``hclk`` cycles to come back, about 12 ns at the
+functional clocks. The 20 ns wait makes that acknowledge arrive before the
+next request, so it is never taken for the acknowledge of a new load, and the
+held copy never changes while the ``clk`` side may still copy it.
+
+The table below gives the outcome of each reset alone in each state of the
+handshake, ``clk`` state as seen after the synchronizers.
+
+========================  =====================================  =====================================
+State                     ``hresetn`` alone                      ``rst_n`` alone
+========================  =====================================  =====================================
+Idle                      registers reset, no load               the detector asks, and the current
+                                                                 register values are loaded
+Request not yet seen      request withdrawn, no load             the request is served after the
+                                                                 reset with the held values
+Request seen, waiting     no load, or a load of the held values  the request is served after the
+for ``drained``           if ``drained`` comes within the        reset with the held values
+                          synchronizer delay
+Loaded, acknowledge not   the load stands                        the held values are loaded again
+yet seen                                                         after the reset
+Acknowledge seen,         the load stands                        the held values are loaded again, or
+request low                                                      the detector asks and the current
+                                                                 register values are loaded
+Request fall seen,        the load stands                        the detector asks, and the current
+acknowledge falling                                              register values are loaded
+========================  =====================================  =====================================
+
+In every case the detector holds one whole configuration, either the one it
+had or one taken from the held copy.
+
 Output flow control
 -------------------
 
@@ -424,6 +485,13 @@ synchronously to ``hclk`` by the AHB system, so it is used as a synchronous
 reset without a second synchronizer, and a transfer in the first cycle after
 its release is served. Each side of the handshake returns to idle on its own
 reset, so a reset of either domain can neither start a load nor tear one.
+After ``hresetn`` the ``hclk`` side waits its eight idle cycles before any
+request, as in `Configuration`_.
+
+The held copy and the synchronizers of the handshake have no reset, so a
+reset of one domain never changes a value that the other domain samples. The
+detector reset clears the sector counter in one step, which is the only
+multi-bit change of its Gray-coded crossing.
 
 Control
 =======

@@ -1,0 +1,31 @@
+// =============================================================================
+// det_reset_sync.sv
+// Detector reset synchronizer
+// =============================================================================
+
+module det_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic rst_sync_n
+);
+
+  logic first_stage;
+  logic second_stage;
+
+  // Asynchronous assertion, synchronous release
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_stage  <= 1'b0;
+      second_stage <= 1'b0;
+    end else begin
+      first_stage  <= 1'b1;
+      second_stage <= first_stage;
+    end
+  end
+
+  // In test mode the tester drives the reset directly, since these flops are
+  // not on a scan chain.
+  assign rst_sync_n = test_mode ? rst_n : second_stage;
+
+endmodule
