@@ -694,3 +694,207 @@ Power is on M8 and M9 at the top, and each engine has its own grid up to M6
 with its supply pins on M6. The static IR-drop limit of 3% per rail is shared
 as 2.5% at the top and 0.5% inside an engine, since the drops of the two
 levels add.
+
+Top-level floorplan
+===================
+
+Outline
+-------
+
+The top level is a rectangle of width W and height H with a keep-out in its
+north-east corner, W/5 wide and H/3 high, for the read channel's monitor.
+Nothing of the top is placed in the keep-out or routed there on M1 to M7, and
+only the M8 and M9 power mesh crosses it. The data flow is west to east for
+every lane, so the four engines stand as rows, ``u_engine0`` at the south, all
+in orientation R0. The regions are listed below.
+
+=============  ===============================  ==========================================
+Region         Place                            Contents
+=============  ===============================  ==========================================
+West strip     x from 0 to 15.12 um             input stage, lane registers, level table
+South strip    y from 0 to 15.12 um             AHB slave, registers, configuration
+                                                crossing
+Engine rows    x from 15.12 um, channels of     ``u_engine0`` to ``u_engine3``
+               10.26 um between rows
+East channel   from the engines' east edge to   results of ``u_engine2`` and
+               0.8 W                            ``u_engine3`` running south
+East column    x from 0.8 W to W, below the     reorder banks, output FIFO and stage
+               keep-out
+Keep-out       x from 0.8 W, y from 2H/3        M8 and M9 power only
+=============  ===============================  ==========================================
+
+The outline follows from the engine's outline (Ew by Eh) as
+
+.. math::
+
+   W = (15.12 + E_w + 10.26) / 0.8, \qquad
+   H = 15.12 + 4 E_h + 3 \times 10.26 + 4.86
+
+with W rounded up to a multiple of 2.7 um and H to a multiple of 1.62 um, so
+that W/5 and H/3 fall on the 0.54 um placement grid. The engine's abstract
+gives Ew = 99.25 um and Eh = 96.66 um, and the die is then 156.60 um by
+437.40 um. The channels between engine rows are 10.24 um to 10.28 um wide and
+the east channel 10.91 um, under the 12 um allowed for a plain channel. The
+keep-out starts at y = 291.60 um, which is in the upper half of ``u_engine2``
+(228.96 um to 325.62 um), so ``u_engine3`` and the upper half of
+``u_engine2`` face it.
+
+Each engine has two reorder banks in the east column, stacked 2.16 um apart
+with their pins (all on their west edge) facing the engines. The banks of
+``u_engine0`` and ``u_engine1`` stand level with the middle of their engine.
+The banks of ``u_engine2`` and ``u_engine3`` stack under the keep-out, so that
+the results of the two engines beside it reach them down the east channel.
+
+Pins
+----
+
+Pins are placed by edge and region from the data flow, as the table below
+gives.
+
+=======================================================  =====  ============================
+Ports                                                    Edge   Position
+=======================================================  =====  ============================
+Lane k of ``smp_data``                                   west   level with ``u_engine<k>``
+``scan_in`` and ``scan_out`` 4k to 4k+3                  west   south end of ``u_engine<k>``
+``clk``, ``rst_n``, ``test_mode``, ``scan_en``           west   channel between
+                                                                ``u_engine1`` and
+                                                                ``u_engine2``
+``smp_valid``, ``smp_ready``                             west   same channel
+``scan_in[16]``, ``scan_out[16]``                        west   beside the south strip
+AHB-Lite, ``hclk``, ``scan_in[17]``, ``scan_out[17]``    south  under ``u_engine0``
+``llr_valid``, ``llr_ready``, ``llr_data``               east   below the banks of
+                                                                ``u_engine2`` and
+                                                                ``u_engine3``
+=======================================================  =====  ============================
+
+Power grid
+----------
+
+The top's grid is listed below. Rows and the M5 and M6 straps follow the
+platform's block grid, M7 reaches the engines' supply pins on M6, and M8 and
+M9 carry the bump current over the whole die. Nothing of the grid below M8
+enters the keep-out.
+
+=====  ==========  =========  ========  ==========================================
+Layer  Direction   Width      Pitch     Use
+=====  ==========  =========  ========  ==========================================
+M1-M2  horizontal  0.018 um   row       rails
+M5     vertical    0.12 um    5.4 um    standard cells, reorder banks (M4 pins)
+M6     horizontal  0.288 um   5.4 um    standard cells
+M7     vertical    0.544 um   10.8 um   standard cells, engines (M6 pins)
+M8     horizontal  1.6 um     8 um      mesh, keep-out included
+M9     vertical    1.6 um     8 um      mesh and bump feed, keep-out included
+=====  ==========  =========  ========  ==========================================
+
+The pitch is that of one net, and the VSS strap lies halfway between two VDD
+straps. The M8 and M9 straps of VDD are centred on multiples of 8 um from the
+die origin.
+
+Bumps
+-----
+
+Bump sites lie on a 20 um by 15 um lattice centred on the die and carry VDD
+and VSS in a checkerboard, so the bumps of one rail are 40 um apart in x and
+30 um in y, one per 1200 um2. Each pad is 16 um square. Columns of VDD lie
+4 um from a VDD strap and columns of VSS 4 um from a VSS strap, so every pad
+covers two M9 straps of its own net, and the static-drop analysis feeds each
+bump at four points on those straps inside the pad.
+
+The pitch is set by the engine rows. An engine's macros alone draw about
+2.4 W/mm2, and with its logic an engine row is assumed to draw 4.4 W/mm2.
+The sign-off tool's notes for ASAP7 give 1.3% of drop at 1.6 W/mm2 with one
+rail's bumps 50 um apart, each fed under a 16 um pad. The drop scales with power density and with the area
+that one bump serves, which gives 1.3% x (4.4/1.6) x (1200/2500), about 1.7%,
+for the top's share of 2.5%. This is an estimate until the static-drop
+analysis runs on the final layout.
+
+Engine implementation
+=====================
+
+Outline
+-------
+
+The engine's core is sized from a synthesis of the complete engine RTL,
+which gave 33,861 cells with 3,403 flops. After every flop is swapped for
+its scan flop the cells take 4,690.9 um2, and at the planned 54% utilization
+they need 8,686.9 um2 beside the 819.3 um2 of the six macros. The height is
+chosen to hold the two register files (56.5 um stacked) with room for the LLR
+pins beside them. The table below gives the outline.
+
+=============================  ======================================
+Quantity                       Value
+=============================  ======================================
+Core                           98.928 x 96.120 um (1,832 sites, 356 rows)
+Die                            101.088 x 98.280 um, core margin 1.08 um
+Standard cells after scan      4,690.9 um2
+Macros                         819.3 um2
+Utilization outside macros     54.0%
+Routing layers                 M1 to M6
+=============================  ======================================
+
+Macros and pins
+---------------
+
+The four sample banks stand against the west edge of the core in bank order
+from the south, mirrored (MY) so that their M4 pins face the core. The two
+forward-metric register files stand against the east edge in R0, window 0 to
+the south, with their pins facing the LLR unit. Both stacks are centred on the
+core's height with 0.54 um between macros. Rows stop 2.16 um from the sides
+of a macro and 1.08 um from its top and bottom, which leaves the pin side free
+for the 65 pins of a bank and the 211 pins of a register file to fan out.
+
+The ports are placed on the edges below, away from the macro stacks, with
+every bus in bit order.
+
+=========  =====  ===========================================================
+Edge       Layer  Ports
+=========  =====  ===========================================================
+West       M4     ``lane_valid``, ``lane_data``, ``lane_last``, ``levels``,
+                  ``busy``
+East       M4     ``llr_room``, ``out_valid``, ``out_position``,
+                  ``out_window``, ``out_last``, ``out_data``
+South      M5     ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+=========  =====  ===========================================================
+
+Power grid
+----------
+
+The engine has its own grid up to M6, and its M6 straps are its supply pins,
+which the top joins from above. The layers are given below.
+
+=======  ========  ========  ====================================================
+Layer    Width     Pitch     Use
+=======  ========  ========  ====================================================
+M1, M2   0.018 um  0.54 um   rails of the standard-cell rows
+M5       0.120 um  2.16 um   straps over the whole core, joined to the macros'
+                             M4 supply rails
+M6       0.288 um  4.32 um   straps and supply pins
+=======  ========  ========  ====================================================
+
+Port budgets
+------------
+
+Every engine port is registered inside the engine and at the top, so the
+clock period is shared between the two sides of the boundary. The budgets
+below are the delays outside the engine, counted from the mean clock arrival
+at the engine's registers. The minimum delay outside is 0 for every port.
+
+===========================================  ==========  ================
+Ports                                        Outside     Inside, setup
+===========================================  ==========  ================
+Lanes, levels, ``llr_room``, ``scan_in``     700 ps      441 ps
+LLR words, ``busy``, ``scan_out``            700 ps      441 ps
+``rst_n``, ``scan_en``                       400 ps      741 ps
+===========================================  ==========  ================
+
+``scan_en`` is held at 0 in the functional mode and at 1 in the shift mode,
+so its budget applies when the top times the engine flat.
+
+Scan chains
+-----------
+
+Every flop is swapped for the SDFH of its drive in the floorplan step, so the
+outline counts the scan area. After a first global placement the flops are
+split by their x position into four chains of 850 or 851 flops, each walked
+upwards in rows of 5 um, and stitched from ``scan_in[c]`` to ``scan_out[c]``.
+SDFH has only an inverted output, so every stage of a chain inverts.

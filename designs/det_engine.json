@@ -1,0 +1,38 @@
+{
+  "top": "det_engine",
+  "files": [
+    "rtl/det_pkg.sv",
+    "rtl/det_clock_gate.sv",
+    "rtl/det_sram_64x28.sv",
+    "rtl/det_regfile_64x64.sv",
+    "rtl/det_bank_array.sv",
+    "rtl/det_metric_store.sv",
+    "rtl/det_sequencer.sv",
+    "rtl/det_bmu.sv",
+    "rtl/det_acs.sv",
+    "rtl/det_llr.sv",
+    "rtl/det_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "det_tb",
+    "files": ["tb/det_tb_pkg.sv", "tb/det_ahb_master.sv", "tb/det_tb.sv"],
+    "inc": [],
+    "instance": "dut.u_engine0",
+    "plusargs": []
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/det_model.py",
+  "macros": ["fakeram7_64x28", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/det_engine.mk",
+    "sdc": ["constraints/det_engine.func.sdc"]
+  },
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

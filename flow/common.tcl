@@ -1,0 +1,255 @@
+# =============================================================================
+# common.tcl
+# Kit loading, checkpoints and stage checks for OpenROAD
+# =============================================================================
+
+proc flow_setting {name {default ""}} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    if {$default eq ""} {
+        error "flow: $name is not set"
+    }
+    return $default
+}
+
+set_thread_count [flow_setting FLOW_THREADS]
+set ::flow_start [clock seconds]
+
+# -----------------------------------------------------------------------------
+# Kit
+# -----------------------------------------------------------------------------
+# Liberty by corner: slow sets setup, fast sets hold. The SRAMs have a typical
+# view only, which is read once for every corner.
+proc corner_libs {corner} {
+    set kit  [flow_setting KIT_DIR]
+    set code [dict get {slow SS fast FF} $corner]
+    set libs {}
+    foreach tag {LVT RVT SLVT} {
+        foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+            lappend libs $kit/lib/NLDM/asap7sc7p5t_[format $group $tag $code]
+        }
+    }
+    return $libs
+}
+
+proc load_kit {} {
+    set kit [flow_setting KIT_DIR]
+    read_lef $kit/lef/asap7_tech_1x_201209.lef
+    foreach tag {L R SL} {
+        read_lef $kit/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+    }
+    foreach macro [flow_setting FLOW_MACROS] {
+        read_lef $kit/lef/$macro.lef
+    }
+
+    set corners [flow_setting FLOW_CORNERS "slow fast"]
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [corner_libs $corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
+    foreach macro [flow_setting FLOW_MACROS] {
+        read_liberty $kit/lib/NLDM/$macro.lib
+    }
+    source $kit/liberty_suppressions.tcl
+}
+
+# Tiny cells congest the pins, and DFFHQx4 has no scan twin. The resizer
+# takes this once a design is linked.
+proc dont_use_cells {} {
+    set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */DFFHQx4* */DFFLQx4*}]
+}
+
+proc load_checkpoint {path} {
+    load_kit
+    read_db $path
+    dont_use_cells
+    source [flow_setting KIT_DIR]/setRC.tcl
+}
+
+proc write_checkpoint {path} {
+    file mkdir [file dirname $path]
+    write_db $path.partial
+    file rename -force $path.partial $path
+    utl::info FLW 10 "checkpoint [file tail $path] written after [expr {[clock seconds] - $::flow_start}] s"
+}
+
+# -----------------------------------------------------------------------------
+# Constraints
+# -----------------------------------------------------------------------------
+# Any warning while the SDC is read (an object that matches nothing, most
+# often) stops the stage.
+proc read_constraints {} {
+    set sdc [flow_setting FLOW_SDC]
+    utl::teeStringBegin
+    set failed [catch {read_sdc $sdc} message]
+    set log [utl::teeStringEnd]
+    if {$failed} {
+        error "flow: $sdc: $message"
+    }
+    set warnings [regexp -all -inline -line {^.*\[WARNING [A-Z]+-[0-9]+\].*$} $log]
+    if {[llength $warnings]} {
+        error "flow: $sdc gave [llength $warnings] warnings, first: [lindex $warnings 0]"
+    }
+}
+
+# check_setup finds unconstrained endpoints, unclocked registers, loops and
+# the like. Any finding stops the stage.
+proc check_constraints {} {
+    utl::teeStringBegin
+    check_setup -verbose
+    set log [utl::teeStringEnd]
+    if {[regexp -line {^Warning: .*$} $log finding]} {
+        error "flow: check_setup: $finding"
+    }
+    utl::info FLW 11 "constraints: check_setup clean"
+}
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+proc block_insts {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# Every macro is placed and fixed, on the manufacturing grid, inside the
+# core, and clear of every other macro.
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set tech  [[ord::get_db] getTech]
+    set grid  [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
+    set core  [$block getCoreArea]
+    set boxes {}
+    set faults {}
+    foreach inst [block_insts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend faults "$name is [$inst getPlacementStatus]"
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {$x % $grid || $y % $grid} {
+            lappend faults "$name is off the manufacturing grid"
+        }
+        set box [$inst getBBox]
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "$name lies outside the core"
+        }
+        foreach other $boxes {
+            lassign $other other_name x0 y0 x1 y1
+            if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+                lappend faults "$name overlaps $other_name"
+            }
+        }
+        lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {[llength $faults]} {
+        error "flow: illegal macros: [join $faults {; }]"
+    }
+    utl::info FLW 12 "macros: [llength $boxes] placed legally"
+}
+
+# -----------------------------------------------------------------------------
+# Supplies
+# -----------------------------------------------------------------------------
+# Every supply pin of every instance is on a supply net of its own kind.
+proc check_supplies {} {
+    set faults 0
+    set first ""
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set kind [[$iterm getMTerm] getSigType]
+            if {$kind ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $kind} {
+                incr faults
+                if {$first eq ""} {
+                    set first "[$inst getName]/[[$iterm getMTerm] getName]"
+                }
+            }
+        }
+    }
+    if {$faults} {
+        error "flow: $faults supply pins unconnected, first $first"
+    }
+    utl::info FLW 13 "supplies: every supply pin connected"
+}
+
+# The grid reaches every supply pin (after the power grid stage).
+proc check_grid {} {
+    foreach net {VDD VSS} {
+        check_power_grid -net $net -error_file [flow_setting FLOW_REPORTS]/grid_$net.rpt
+    }
+    utl::info FLW 14 "grid: VDD and VSS connected to every instance"
+}
+
+proc supply_connections {} {
+    add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+    global_connect
+}
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+proc report_stage {stage} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set cells 0
+    set slvt  0
+    set taps  0
+    set area  0.0
+    set macro_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set size [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $size}]
+        } elseif {[string match TAPCELL* [$master getName]]} {
+            incr taps
+            set area [expr {$area + $size}]
+        } else {
+            incr cells
+            set area [expr {$area + $size}]
+            if {[string match *_ASAP7_75t_SL [$master getName]]} {
+                incr slvt
+            }
+        }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
+
+    set path [flow_setting FLOW_REPORTS]/$stage.rpt
+    file mkdir [file dirname $path]
+    set channel [open $path w]
+    puts $channel "# Generated by flow/common.tcl, stage $stage"
+    puts $channel [format "cells %d (taps %d more), SLVT %.1f%%" $cells $taps [expr {100.0 * $slvt / max($cells, 1)}]]
+    puts $channel [format "cell area %.1f um2, macros %.1f um2, core %.1f um2, utilization %.1f%% outside the macros" \
+        $area $macro_area $core_area [expr {100.0 * $area / ($core_area - $macro_area)}]]
+    puts $channel "run time [expr {[clock seconds] - $::flow_start}] s"
+    close $channel
+    utl::redirectFileAppendBegin $path
+    report_tns
+    report_wns
+    report_worst_slack -max
+    report_checks -path_delay max -group_path_count 5 -format end
+    report_checks -path_delay max -fields {slew cap fanout} -digits 1
+    utl::redirectFileEnd
+}
+
+# -----------------------------------------------------------------------------
+# Routing layers
+# -----------------------------------------------------------------------------
+proc routing_layers {} {
+    set top [flow_setting FLOW_MAX_LAYER]
+    set_routing_layers -signal M2-$top -clock M4-$top
+}

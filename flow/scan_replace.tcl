@@ -1,0 +1,217 @@
+# =============================================================================
+# scan_replace.tcl
+# Scan flop swap and chain stitching by odb
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Swap
+# -----------------------------------------------------------------------------
+# Every DFFHQN becomes the SDFH of the same drive and flavour, with SE on the
+# enable port's net. Until scan_stitch, SI shares the D net, so that every
+# endpoint stays constrained and placement sees no extra net. The masters
+# differ in their pin count, so dbInst swapMaster refuses them and each flop
+# is rebuilt under its own name. Asynchronous-reset flops have no twin and
+# stay as they are.
+proc scan_replace {enable_port} {
+    set db    [ord::get_db]
+    set block [ord::get_db_block]
+
+    set enable_term [$block findBTerm $enable_port]
+    if {$enable_term eq "NULL"} {
+        error "scan_replace: no port $enable_port"
+    }
+    set enable_net [$enable_term getNet]
+    if {$enable_net eq "NULL"} {
+        set enable_net [odb::dbNet_create $block $enable_port]
+        $enable_term connect $enable_net
+    }
+
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![regexp {^DFFHQN(x[0-9]+)_(ASAP7_75t_(?:L|R|SL))$} $name -> drive suffix]} continue
+        set twin [$db findMaster SDFH${drive}_$suffix]
+        if {$twin eq "NULL"} {
+            error "scan_replace: no scan twin SDFH${drive}_$suffix for $name"
+        }
+
+        set instance_name [$inst getName]
+        set nets [dict create]
+        foreach pin {CLK D QN} {
+            dict set nets $pin [[$inst findITerm $pin] getNet]
+        }
+        odb::dbInst_destroy $inst
+
+        set scan_flop [odb::dbInst_create $block $twin $instance_name]
+        dict for {pin net} $nets {
+            if {$net ne "NULL"} {
+                [$scan_flop findITerm $pin] connect $net
+            }
+        }
+        [$scan_flop findITerm SE] connect $enable_net
+        if {[dict get $nets D] ne "NULL"} {
+            [$scan_flop findITerm SI] connect [dict get $nets D]
+        }
+        incr swapped
+    }
+
+    set left 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isSequential] && ![$master isBlock] && ![regexp {^(SDFH|ICG|DFFASRHQN)} [$master getName]]} {
+            utl::warn FLW 1 "scan_replace: [$inst getName] ([$master getName]) has no scan twin"
+            incr left
+        }
+    }
+    if {$left} {
+        error "scan_replace: $left flops could not be swapped"
+    }
+    utl::info FLW 2 "scan_replace: $swapped flops swapped to SDFH"
+    return $swapped
+}
+
+# -----------------------------------------------------------------------------
+# Stitching
+# -----------------------------------------------------------------------------
+# Scan flops reached from a clock port, through clock gates and buffers.
+proc scan_flops_of_clock {clock_port} {
+    set block [ord::get_db_block]
+    set term  [$block findBTerm $clock_port]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+        error "scan_stitch: no clock port $clock_port"
+    }
+    set flops {}
+    set queue [list [$term getNet]]
+    set seen  [dict create]
+    while {[llength $queue]} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^SDFH} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend flops $inst
+            } elseif {[regexp {^(ICG|BUF|CKBUF|HB)} $master]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend queue [$out getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $flops
+}
+
+# Splits the clock's scan flops into one chain per port pair: vertical strips
+# by x, each walked upwards in rows of the given height, alternating in x.
+# A flop whose name matches avoid_last never ends a chain (a synchronizer's
+# first stage).
+proc scan_stitch {clock_port in_ports out_ports {row_um 5.0} {avoid_last ""}} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+
+    if {[llength $in_ports] != [llength $out_ports] || ![llength $in_ports]} {
+        error "scan_stitch: port lists differ in length or are empty"
+    }
+    set flops [scan_flops_of_clock $clock_port]
+    set count [llength $in_ports]
+    if {[llength $flops] < $count} {
+        error "scan_stitch: [llength $flops] scan flops on $clock_port for $count chains"
+    }
+
+    set placed {}
+    foreach inst $flops {
+        if {![$inst isPlaced]} {
+            error "scan_stitch: [$inst getName] is not placed"
+        }
+        lassign [$inst getLocation] x y
+        lappend placed [list $x $y $inst]
+    }
+    set placed [lsort -integer -index 0 $placed]
+
+    set total [llength $placed]
+    set row [expr {round($row_um * $dbu)}]
+    set chains {}
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set first [expr {$chain * $total / $count}]
+        set last  [expr {($chain + 1) * $total / $count - 1}]
+        set keyed {}
+        foreach item [lrange $placed $first $last] {
+            lassign $item x y inst
+            set band [expr {$y / $row}]
+            set along [expr {$band % 2 ? -$x : $x}]
+            lappend keyed [list $band $along [$inst getName] $inst]
+        }
+        set ordered {}
+        foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
+            lappend ordered [lindex $item 3]
+        }
+        if {$avoid_last ne ""} {
+            for {set i [expr {[llength $ordered] - 1}]} {$i > 0} {incr i -1} {
+                if {![string match $avoid_last [[lindex $ordered $i] getName]]} break
+            }
+            if {$i == 0} {
+                error "scan_stitch: every flop of chain $chain matches $avoid_last"
+            }
+            set ordered [concat [lrange $ordered 0 $i-1] [lrange $ordered $i+1 end] [list [lindex $ordered $i]]]
+        }
+        lappend chains $ordered
+    }
+
+    foreach ordered $chains in_port $in_ports out_port $out_ports {
+        set in_term [$block findBTerm $in_port]
+        set out_term [$block findBTerm $out_port]
+        if {$in_term eq "NULL" || $out_term eq "NULL"} {
+            error "scan_stitch: no port $in_port or $out_port"
+        }
+
+        set previous [$in_term getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block $in_port]
+            $in_term connect $previous
+        }
+        foreach inst $ordered {
+            set si [$inst findITerm SI]
+            if {[$si getNet] ne "NULL"} {
+                $si disconnect
+            }
+            $si connect $previous
+            set previous [scan_output_net $inst]
+        }
+
+        # The RTL ties the scan output low, so the port leaves that net, and a
+        # tie cell left without loads goes too.
+        set tied [$out_term getNet]
+        if {$tied ne "NULL"} {
+            $out_term disconnect
+            scan_remove_idle_tie $tied
+        }
+        $out_term connect $previous
+        utl::info FLW 3 "scan_stitch: $in_port to $out_port through [llength $ordered] flops"
+    }
+}
+
+proc scan_remove_idle_tie {net} {
+    if {[llength [$net getBTerms]]} return
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} return
+    set inst [[lindex $iterms 0] getInst]
+    if {![regexp {^TIE(HI|LO)} [[$inst getMaster] getName]]} return
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+
+# The flop's QN net; a flop whose output is unread gets one.
+proc scan_output_net {inst} {
+    set qn [$inst findITerm QN]
+    set net [$qn getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
+        $qn connect $net
+    }
+    return $net
+}
