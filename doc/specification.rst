@@ -732,11 +732,11 @@ The outline follows from the engine's outline (Ew by Eh) as
 
 with W rounded up to a multiple of 2.7 um and H to a multiple of 1.62 um, so
 that W/5 and H/3 fall on the 0.54 um placement grid. The engine's abstract
-gives Ew = 99.25 um and Eh = 96.66 um, and the die is then 156.60 um by
-437.40 um. The channels between engine rows are 10.24 um to 10.28 um wide and
-the east channel 10.91 um, under the 12 um allowed for a plain channel. The
-keep-out starts at y = 291.60 um, which is in the upper half of ``u_engine2``
-(228.96 um to 325.62 um), so ``u_engine3`` and the upper half of
+gives Ew = 101.09 um and Eh = 98.28 um, and the die is then 159.30 um by
+443.88 um. The channels between engine rows are 10.25 um to 10.30 um wide and
+the east channel 11.23 um, under the 12 um allowed for a plain channel. The
+keep-out starts at y = 295.92 um, which is in the upper half of ``u_engine2``
+(232.22 um to 330.50 um), so ``u_engine3`` and the upper half of
 ``u_engine2`` face it.
 
 Each engine has two reorder banks in the east column, stacked 2.16 um apart

@@ -50,8 +50,12 @@ proc load_kit {} {
             read_liberty -corner $corner $lib
         }
     }
-    foreach macro [flow_setting FLOW_MACROS] {
-        read_liberty $kit/lib/NLDM/$macro.lib
+    # The macros have a typical view only, so every corner reads the same
+    # one, derated in the SDC.
+    foreach corner $corners {
+        foreach macro [flow_setting FLOW_MACROS] {
+            read_liberty -corner $corner $kit/lib/NLDM/$macro.lib
+        }
     }
     source $kit/liberty_suppressions.tcl
 }

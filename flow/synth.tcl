@@ -72,6 +72,26 @@ setattr -unset init
 
 hierarchy -check -top $top
 
+# read_slang turns a black-boxed block's localparams into parameters of its
+# instances, which the netlist and the cell count cannot carry.
+if {$blackboxes ne "none"} {
+    foreach module $blackboxes {
+        set dump [file join $reports blackbox_$module.il]
+        tee -q -o $dump dump $top/t:$module
+        set names {}
+        foreach line [split [read [set channel [open $dump]]] "\n"] {
+            if {[regexp {^\s*parameter\s+\\(\S+)} $line -> name]} {
+                lappend names $name
+            }
+        }
+        close $channel
+        file delete $dump
+        foreach name [lsort -unique $names] {
+            setparam -unset $name $top/t:$module
+        }
+    }
+}
+
 # Clock gates stay as the wrapper instantiates them.
 setattr -set keep 1 t:ICG*
 

@@ -1,0 +1,85 @@
+{
+  "top": "det_top",
+  "files": [
+    "rtl/det_pkg.sv",
+    "rtl/det_acs.sv",
+    "rtl/det_ahb_slave.sv",
+    "rtl/det_bank_array.sv",
+    "rtl/det_bmu.sv",
+    "rtl/det_clock_gate.sv",
+    "rtl/det_config.sv",
+    "rtl/det_config_load.sv",
+    "rtl/det_engine.sv",
+    "rtl/det_gray_counter.sv",
+    "rtl/det_input_stage.sv",
+    "rtl/det_level_table.sv",
+    "rtl/det_llr.sv",
+    "rtl/det_metric_store.sv",
+    "rtl/det_output_stage.sv",
+    "rtl/det_regfile_64x64.sv",
+    "rtl/det_reorder.sv",
+    "rtl/det_reset_sync.sv",
+    "rtl/det_sequencer.sv",
+    "rtl/det_sram_64x21.sv",
+    "rtl/det_sram_64x28.sv",
+    "rtl/det_sync.sv",
+    "rtl/det_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "det_tb",
+    "files": [
+      "tb/det_tb_pkg.sv",
+      "tb/det_ahb_master.sv",
+      "tb/det_tb.sv"
+    ],
+    "inc": [],
+    "plusargs": []
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/det_model.py",
+  "macros": [
+    "fakeram7_64x21",
+    "fakeram7_64x28",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/det_top.mk",
+    "sdc": [
+      "constraints/det_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

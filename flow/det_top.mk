@@ -1,0 +1,149 @@
+# =============================================================================
+# det_top.mk
+# Top-level flow settings, engine views and stages
+# =============================================================================
+
+TOP_DIR     := $(BUILD)/det_top
+TOP_DESIGN  := designs/det_top.json
+TOP_RTL     := $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN))
+TOP_SDC     := constraints/det_top.func.sdc
+TOP_MACROS  := fakeram7_64x21
+TOP_THREADS := 4
+
+ifeq ($(TOP_RTL),)
+$(error $(TOP_DESIGN) lists no RTL files)
+endif
+
+# -----------------------------------------------------------------------------
+# Settings by stage
+# -----------------------------------------------------------------------------
+# Synthesis
+TOP_PERIOD_PS      := 1176
+
+# Engine views: written from the placed engine until it is routed
+TOP_VIEWS          := $(TOP_DIR)/engine
+TOP_VIEW_SOURCE    := $(ENGINE_PLACED)
+TOP_VIEW_TREE      := 0
+
+# Placement
+TOP_PLACE_DENSITY  := 0.60
+TOP_SETUP_MARGIN   := 10
+TOP_MAX_LAYER      := M7
+
+# Every OpenROAD stage sees these.
+TOP_ENV := FLOW_DESIGN=det_top \
+           FLOW_THREADS=$(TOP_THREADS) \
+           FLOW_CORNERS=slow \
+           FLOW_NETLIST=$(TOP_DIR)/1_synth.v \
+           KIT_DIR=$(KIT_DIR) \
+           FLOW_MACROS="$(TOP_MACROS)" \
+           FLOW_SDC=$(TOP_SDC) \
+           FLOW_REPORTS=$(TOP_DIR)/reports \
+           ENGINE_VIEWS=$(TOP_VIEWS) \
+           TOP_BUMPS=$(TOP_DIR)/bumps.txt \
+           TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
+           TOP_SETUP_MARGIN=$(TOP_SETUP_MARGIN) \
+           FLOW_MAX_LAYER=$(TOP_MAX_LAYER)
+
+TOP_FLOW := flow/common.mk flow/common.tcl flow/det_top/setup.tcl $(KIT_HASH)
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+# The engines are hardened, so synthesis sees det_engine as a black box. The
+# engine's RTL is still parsed, so its memories are named as macros too.
+TOP_NETLIST      := $(TOP_DIR)/1_synth.v
+TOP_SYNTH_MACROS := $(TOP_MACROS) fakeram7_64x28 fakeregfile_64x64
+
+TOP_SYNTH_ENV := SYNTH_TOP=det_top \
+                 SYNTH_FILES="$(TOP_RTL)" \
+                 SYNTH_MACROS="$(TOP_SYNTH_MACROS)" \
+                 SYNTH_BLACKBOXES=det_engine \
+                 SYNTH_PERIOD_PS=$(TOP_PERIOD_PS) \
+                 SYNTH_NETLIST=$(TOP_NETLIST) \
+                 SYNTH_REPORTS=$(TOP_DIR)/reports \
+                 KIT_DIR=$(KIT_DIR)
+
+$(TOP_DIR)/stamps/synth.hash: FORCE | $(KIT_DONE)
+	$(call stamp,$@,flow/common.mk $(KIT_HASH) flow/synth.tcl $(TOP_DESIGN) $(TOP_RTL),$(TOP_SYNTH_ENV))
+
+$(TOP_NETLIST): $(TOP_DIR)/stamps/synth.hash
+	@mkdir -p $(TOP_DIR)/logs
+	env $(TOP_SYNTH_ENV) $(YOSYS) -q -l $(TOP_DIR)/logs/1_synth.log -c flow/synth.tcl
+	@cat $(TOP_DIR)/reports/synth_cells.txt
+
+# -----------------------------------------------------------------------------
+# Engine views
+# -----------------------------------------------------------------------------
+# One OpenROAD session for the abstract and one for each corner's Liberty.
+TOP_VIEW_ENV := KIT_DIR=$(KIT_DIR) \
+                FLOW_THREADS=$(TOP_THREADS) \
+                ENGINE_DB=$(TOP_VIEW_SOURCE) \
+                ENGINE_SDC=$(ENGINE_SDC) \
+                ENGINE_VIEWS=$(TOP_VIEWS) \
+                ENGINE_CLOCK_TREE=$(TOP_VIEW_TREE)
+
+TOP_ENGINE_LEF := $(TOP_VIEWS)/det_engine.lef
+TOP_ENGINE_LIB := $(foreach corner,slow typical fast,$(TOP_VIEWS)/det_engine_$(corner).lib)
+
+# $(call top_view,VIEW,OUTPUT)
+define top_view
+$(TOP_DIR)/stamps/view_$1.hash: $(TOP_VIEW_SOURCE) FORCE | $(KIT_DONE)
+	$$(call stamp,$$@,flow/common.mk $(KIT_HASH) flow/engine_views.tcl $(ENGINE_SDC) $(TOP_VIEW_SOURCE),$(TOP_VIEW_ENV))
+
+$2: $(TOP_DIR)/stamps/view_$1.hash
+	$$(call openroad,$(TOP_VIEW_ENV) VIEW=$1,$(TOP_THREADS),flow/engine_views.tcl,$(TOP_DIR)/logs/view_$1.log)
+endef
+
+$(eval $(call top_view,lef,$(TOP_ENGINE_LEF)))
+$(foreach corner,slow typical fast,$(eval $(call top_view,$(corner),$(TOP_VIEWS)/det_engine_$(corner).lib)))
+
+# -----------------------------------------------------------------------------
+# Floorplan, power grid and placement
+# -----------------------------------------------------------------------------
+# $(call top_stage,NAME,INPUT,OUTPUT,SCRIPT,EXTRA INPUTS)
+define top_stage
+$(TOP_DIR)/stamps/$1.hash: $2 $5 FORCE | $(KIT_DONE)
+	$$(call stamp,$$@,$(TOP_FLOW) $4 $(TOP_SDC) $2 $5,$(TOP_ENV))
+
+$3: $(TOP_DIR)/stamps/$1.hash
+	$$(call openroad,$(TOP_ENV) FLOW_STAGE=$1 FLOW_INPUT=$2 FLOW_OUTPUT=$3,$(TOP_THREADS),$4,$(TOP_DIR)/logs/$1.log)
+endef
+
+TOP_FLOORPLAN := $(TOP_DIR)/2_floorplan.odb
+TOP_PDN       := $(TOP_DIR)/3_pdn.odb
+TOP_PLACED    := $(TOP_DIR)/4_placed.odb
+
+$(eval $(call top_stage,floorplan,$(TOP_NETLIST),$(TOP_FLOORPLAN),flow/det_top/floorplan.tcl,flow/scan_replace.tcl $(TOP_ENGINE_LEF) $(TOP_ENGINE_LIB)))
+$(eval $(call top_stage,pdn,$(TOP_FLOORPLAN),$(TOP_PDN),flow/det_top/pdn.tcl,$(TOP_ENGINE_LIB)))
+$(eval $(call top_stage,place,$(TOP_PDN),$(TOP_PLACED),flow/det_top/place.tcl,flow/scan_replace.tcl $(TOP_ENGINE_LIB)))
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+TOP_CHECKED := $(TOP_DIR)/reports/check_floorplan.txt
+
+$(TOP_DIR)/stamps/check.hash: $(TOP_PLACED) FORCE | $(KIT_DONE)
+	$(call stamp,$@,$(TOP_FLOW) scripts/check_floorplan.tcl $(TOP_PLACED),$(TOP_ENV))
+
+$(TOP_CHECKED): $(TOP_DIR)/stamps/check.hash
+	$(call openroad,$(TOP_ENV) FLOW_INPUT=$(TOP_PLACED),1,scripts/check_floorplan.tcl,$(TOP_DIR)/logs/check_floorplan.log)
+	grep -E '^(PASS|FAIL) ' $(TOP_DIR)/logs/check_floorplan.log > $@
+
+# -----------------------------------------------------------------------------
+# Targets
+# -----------------------------------------------------------------------------
+.PHONY: det_top-synth det_top-views det_top-floorplan det_top-pdn det_top-place \
+        det_top-check det_top-early
+
+det_top-synth:     $(TOP_NETLIST)
+det_top-views:     $(TOP_ENGINE_LEF) $(TOP_ENGINE_LIB)
+det_top-floorplan: $(TOP_FLOORPLAN)
+det_top-pdn:       $(TOP_PDN)
+det_top-place:     $(TOP_PLACED)
+det_top-check:     $(TOP_CHECKED)
+
+det_top-early: $(TOP_PLACED)
+	$(SIGNOFF) run signoff/det_top.toml --early $(TOP_PLACED)
+
+ALL += det_top-place det_top-check

@@ -1,0 +1,92 @@
+# =============================================================================
+# place.tcl
+# Top-level global placement, repair and legalization
+# =============================================================================
+
+source flow/det_top/setup.tcl
+source flow/scan_replace.tcl
+
+load_checkpoint [flow_setting FLOW_INPUT]
+read_engine_views
+read_constraints
+
+# The flow times functional and scan paths in one run, so scan_en is released
+# here and shift paths get their repairs. Each sign-off mode holds it again.
+unset_case_analysis [get_ports scan_en]
+
+set checkpoints [file dirname [flow_setting FLOW_OUTPUT]]
+
+# Clock wires are estimated on M5, where the tree is routed, instead of the
+# platform's average of 51 ohm/um.
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+
+# -----------------------------------------------------------------------------
+# Ports
+# -----------------------------------------------------------------------------
+buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
+
+# -----------------------------------------------------------------------------
+# Global placement
+# -----------------------------------------------------------------------------
+# The top's own cells fill a small part of the free rows, so a target density
+# of 0.6 keeps each unit near its pins and its engine instead of spreading it
+# over the whole strip. Timing-driven placement stopped inside the resizer
+# (RSZ-2008 on the llr_ready port buffer), so placement follows wire length
+# and timing is repaired after it.
+global_placement -density [flow_setting TOP_PLACE_DENSITY] -pad_left 1 -pad_right 1
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+# Chain 16 holds the top's clk flops and chain 17 its hclk flops, each stitched
+# in placement order. Neither may end on a synchronizer's first stage.
+scan_stitch clk  {scan_in[16]} {scan_out[16]} 5.0 *first_stage*
+scan_stitch hclk {scan_in[17]} {scan_out[17]} 5.0 *first_stage*
+write_checkpoint $checkpoints/4_1_global_place.odb
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin [flow_setting TOP_SETUP_MARGIN] -repair_tns 100
+write_checkpoint $checkpoints/4_2_repair.odb
+
+# -----------------------------------------------------------------------------
+# Legalization
+# -----------------------------------------------------------------------------
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Checks, checkpoint and reports
+# -----------------------------------------------------------------------------
+supply_connections
+check_macros
+check_supplies
+check_constraints
+report_stage 4_placed
+write_checkpoint [flow_setting FLOW_OUTPUT]
+
+set reports [flow_setting FLOW_REPORTS]
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+    > $reports/4_placed_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/4_placed_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_placed_electrical.rpt
+utl::redirectFileBegin $reports/4_placed_cells.rpt
+report_cell_usage -verbose
+utl::redirectFileEnd
+
+# Functional mode as sign-off times it, with scan_en held low again
+set_case_analysis 0 [get_ports scan_en]
+utl::redirectFileBegin $reports/4_placed_func.rpt
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+utl::redirectFileEnd
