@@ -472,7 +472,12 @@ synchronously by a two-stage synchronizer. It must last at least four ``clk``
 cycles. A detector reset alone discards every symbol and LLR in flight and
 leaves the AHB registers unchanged. ``smp_ready`` and ``llr_valid`` are gated
 by the synchronized reset, which asserts asynchronously, so neither port
-completes a transfer at the first edge after ``rst_n`` falls. After the reset
+completes a transfer at the first edge after ``rst_n`` falls. The gate of
+``llr_valid`` and ``llr_data`` has a second synchronizer of ``rst_n`` of its
+own beside the LLR pins, because the first one stands in the west strip and
+its path across the die left no margin against the 590 ps output budget.
+Both release within one cycle of each other, and the output FIFO is empty in
+that cycle, so the order of release is free. After the reset
 the detector asks for a load of the current register values, and
 ``smp_ready`` rises only when it has them. The synchronized reset is ORed into
 every clock-gate enable, so that it reaches flops behind closed gates. Every

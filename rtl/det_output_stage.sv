@@ -9,6 +9,7 @@ module det_output_stage
   input  logic                              clk,
   input  logic                              gated_clk,
   input  logic                              rst_n,
+  input  logic                              port_reset_n,
 
   // Drain
   input  logic                              take,
@@ -61,7 +62,9 @@ module det_output_stage
   logic [SLOT_WIDTH-1:0] occupancy;
   logic [CLAIM_WIDTH-1:0] claimed;
 
-  assign llr_valid = valid & rst_n;
+  // The port gate has a reset synchronizer of its own beside the LLR pins,
+  // because the main one stands at the far edge of the die.
+  assign llr_valid = valid & port_reset_n;
   assign departing = llr_valid & llr_ready;
   assign space     = occupancy < SLOT_WIDTH'(SLOTS);
   assign claimed   = CLAIM_WIDTH'(occupancy) + CLAIM_WIDTH'(owed);

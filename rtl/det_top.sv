@@ -44,6 +44,7 @@ module det_top
   // ---------------------------------------------------------------------------
 
   logic                     reset_n;
+  logic                     port_reset_n;
   logic                     drained;
   logic                     empty;
   logic                     sector_done;
@@ -57,6 +58,13 @@ module det_top
     .rst_n      (rst_n),
     .test_mode  (test_mode),
     .rst_sync_n (reset_n)
+  );
+
+  det_reset_sync u_port_reset_sync (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (port_reset_n)
   );
 
   det_config u_config (
@@ -264,6 +272,7 @@ module det_top
     .clk          (clk),
     .gated_clk    (output_clock),
     .rst_n        (reset_n),
+    .port_reset_n (port_reset_n),
     .take         (read_take),
     .arrive_valid (arrive_valid),
     .arrive_data  (arrive_data),
