@@ -58,14 +58,32 @@
       "tb/det_tb.sv"
     ],
     "inc": [],
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2 +hclk_ns=2.515",
+      "+test=stalls +seed=3",
+      "+test=quarters",
+      "+test=gaps",
+      "+test=extremes",
+      "+test=apply +hclk_ns=2.488 +hclk_phase_ns=1.1",
+      "+test=reset_detector",
+      "+test=reset_ahb +hclk_ns=2.515",
+      "+test=registers",
+      "+test=boundary"
+    ],
+    "seconds": 10,
+    "data": [
+      "tests/cases"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/det_model.py",
   "macros": [
     "fakeram7_64x21",
     "fakeram7_64x28",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "det_engine"
   ],
   "platform": "asap7",
   "flow": {
