@@ -112,9 +112,12 @@ output handshake of every symbol follows its input handshake by at most 272
 cycles. Back-to-back sectors are taken without a bubble, and in that workload
 the output carries 8 bits per cycle between its first and last handshake.
 
-While symbols are in flight, the first beat of a new sector is taken only in
-the cycle that places it at the start of a period of the engines' window grid,
-so ``smp_ready`` can stay low for up to 63 cycles before a new sector.
+While the engines still run periods for earlier sectors (up to three flush
+periods, 192 cycles, after the last beat of a sector), the first beat of a new
+sector is taken only in the cycle that places it at the start of a period of
+the engines' window grid, so ``smp_ready`` can stay low for up to 63 cycles
+before a new sector. Once the engines have stopped, the first beat is taken at
+once, even while LLRs of earlier sectors still leave the port.
 
 Registers
 =========

@@ -635,8 +635,9 @@ never overflows.
 Port outputs and clock gates
 ----------------------------
 
-``smp_ready`` is its register ANDed with the synchronized reset, and so is
-``llr_valid``. ``llr_data`` is the output register ANDed with ``llr_valid``,
+``smp_ready`` is its register ANDed with the synchronized reset, and
+``llr_valid`` is its register ANDed with the output of the port's own reset
+synchronizer. ``llr_data`` is the output register ANDed with ``llr_valid``,
 so it is zero whenever ``llr_valid`` is low, during a reset too. EMPTY is high
 when the input stage holds no beat and its copy has stopped, no engine reports
 ``busy``, no reorder bank is full and no slot is held.
