@@ -57,6 +57,11 @@ model = ["macros/fakeram7_64x28.v"]
 name  = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.v"]
 
+# The top's reorder banks, which the engine's bench simulates around it
+[[macro]]
+name  = "fakeram7_64x21"
+model = ["macros/fakeram7_64x21.v"]
+
 # -----------------------------------------------------------------------------
 # Inserted logic
 # -----------------------------------------------------------------------------
