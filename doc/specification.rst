@@ -845,7 +845,9 @@ The four sample banks stand against the west edge of the core in bank order
 from the south, mirrored (MY) so that their M4 pins face the core. The two
 forward-metric register files stand against the east edge in R0, window 0 to
 the south, with their pins facing the LLR unit. Both stacks are centred on the
-core's height with 0.54 um between macros. Rows stop 2.16 um from the sides
+core's height with 0.576 um between macros. Every macro origin lies on a
+whole number of M4 pitches (0.048 um) from the die's, because only there do
+the macros' M4 pins meet the routing tracks. Rows stop 2.16 um from the sides
 of a macro and 1.08 um from its top and bottom, which leaves the pin side free
 for the 65 pins of a bank and the 211 pins of a register file to fan out.
 

@@ -33,6 +33,18 @@ ENGINE_PIN_LAYER_V    := M5
 # Placement
 ENGINE_PLACE_DENSITY  := 0.70
 
+# Clock tree and repair after it, in ps
+ENGINE_SETUP_MARGIN   := 10
+ENGINE_HOLD_MARGIN    := 10
+
+# Routing. The fill cells are named in LVT, and the fill step takes each one
+# in all three flavors.
+ENGINE_ROUTE_ADJUST   := 0.25
+ENGINE_ROUTE_ITERS    := 64
+ENGINE_FILL_CELLS     := DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L \
+                         DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L \
+                         FILLERxp5_ASAP7_75t_L
+
 # Every OpenROAD stage sees these.
 ENGINE_ENV := FLOW_DESIGN=det_engine \
               FLOW_THREADS=$(ENGINE_THREADS) \
@@ -50,6 +62,18 @@ ENGINE_ENV := FLOW_DESIGN=det_engine \
               ENGINE_PIN_LAYER_H=$(ENGINE_PIN_LAYER_H) \
               ENGINE_PIN_LAYER_V=$(ENGINE_PIN_LAYER_V) \
               ENGINE_PLACE_DENSITY=$(ENGINE_PLACE_DENSITY)
+
+# From the clock tree on, setup and hold are repaired at both corners. Each
+# of these stages adds only its own settings.
+ENGINE_TREE_ENV := $(filter-out FLOW_CORNERS=%,$(ENGINE_ENV)) \
+                   FLOW_CORNERS="slow fast"
+
+ENGINE_REPAIR_ENV := ENGINE_SETUP_MARGIN=$(ENGINE_SETUP_MARGIN) \
+                     ENGINE_HOLD_MARGIN=$(ENGINE_HOLD_MARGIN)
+ENGINE_GRT_ENV    := $(ENGINE_REPAIR_ENV) \
+                     ENGINE_ROUTE_ADJUST=$(ENGINE_ROUTE_ADJUST)
+ENGINE_DRT_ENV    := ENGINE_ROUTE_ITERS=$(ENGINE_ROUTE_ITERS) \
+                     ENGINE_FILL_CELLS="$(ENGINE_FILL_CELLS)"
 
 # Inputs of every stage. The settings above enter each stamp as text, so a
 # change to a later stage's setting leaves the earlier stages alone.
@@ -103,6 +127,87 @@ $(eval $(call engine_stage,repair_timing,$(ENGINE_RESIZED),$(ENGINE_REPAIRED),fl
 $(eval $(call engine_stage,detail_place,$(ENGINE_REPAIRED),$(ENGINE_PLACED),flow/det_engine/detail_place.tcl,))
 
 # -----------------------------------------------------------------------------
+# Clock tree, routing and final database
+# -----------------------------------------------------------------------------
+# $(call engine_tree_stage,NAME,INPUT,OUTPUT,SCRIPT,EXTRA INPUTS,SETTINGS)
+define engine_tree_stage
+$(ENGINE_DIR)/stamps/$1.hash: $2 FORCE | $(KIT_DONE)
+	$$(call stamp,$$@,$(ENGINE_FLOW) flow/common.tcl flow/det_engine/setup.tcl $4 $(ENGINE_SDC) $2 $5,$(ENGINE_TREE_ENV) $6)
+
+$3: $(ENGINE_DIR)/stamps/$1.hash
+	$$(call openroad,$(ENGINE_TREE_ENV) $6 FLOW_INPUT=$2 FLOW_OUTPUT=$3,$(ENGINE_THREADS),$4,$(ENGINE_DIR)/logs/$1.log)
+endef
+
+ENGINE_CTS          := $(ENGINE_DIR)/5_1_cts.odb
+ENGINE_CTS_REPAIRED := $(ENGINE_DIR)/5_2_cts_repair.odb
+ENGINE_GLOBAL_ROUTE := $(ENGINE_DIR)/6_1_global_route.odb
+ENGINE_ROUTED       := $(ENGINE_DIR)/6_2_detail_route.odb
+ENGINE_FINAL        := $(ENGINE_DIR)/6_final.odb
+ENGINE_GDS          := $(ENGINE_DIR)/6_final.gds
+
+$(eval $(call engine_tree_stage,cts,$(ENGINE_PLACED),$(ENGINE_CTS),flow/det_engine/cts.tcl,,))
+$(eval $(call engine_tree_stage,repair_post_cts,$(ENGINE_CTS),$(ENGINE_CTS_REPAIRED),flow/det_engine/repair_post_cts.tcl,,$(ENGINE_REPAIR_ENV)))
+$(eval $(call engine_tree_stage,global_route,$(ENGINE_CTS_REPAIRED),$(ENGINE_GLOBAL_ROUTE),flow/det_engine/global_route.tcl,,$(ENGINE_GRT_ENV)))
+$(eval $(call engine_tree_stage,detail_route,$(ENGINE_GLOBAL_ROUTE),$(ENGINE_ROUTED),flow/det_engine/detail_route.tcl,,$(ENGINE_DRT_ENV)))
+$(eval $(call engine_tree_stage,finish,$(ENGINE_ROUTED),$(ENGINE_FINAL),flow/det_engine/finish.tcl,,))
+
+# The DEF that finish writes beside the database is streamed with the
+# platform's layer map, each cell kept as an instance of the kit's layout.
+# The SRAMs have no layout in the platform, so their cells stay empty.
+ENGINE_GDS_ENV := KIT_DIR=$(KIT_DIR) \
+                  STREAM_DESIGN=det_engine \
+                  STREAM_DEF=$(ENGINE_DIR)/6_final.def \
+                  STREAM_OUTPUT=$(ENGINE_GDS) \
+                  STREAM_MACROS="$(ENGINE_MACROS)"
+
+$(ENGINE_DIR)/stamps/gds.hash: $(ENGINE_FINAL) FORCE | $(KIT_DONE)
+	$(call stamp,$@,$(ENGINE_FLOW) flow/det_engine/stream.py $(ENGINE_FINAL),$(ENGINE_GDS_ENV))
+
+$(ENGINE_GDS): $(ENGINE_DIR)/stamps/gds.hash
+	env $(ENGINE_GDS_ENV) klayout -zz -r flow/det_engine/stream.py 2>&1 | tee $(ENGINE_DIR)/logs/gds.log
+
+# A small picture of the routed engine for the README
+ENGINE_IMAGE     := $(ENGINE_DIR)/reports/det_engine.png
+ENGINE_IMAGE_ENV := KIT_DIR=$(KIT_DIR) \
+                    IMAGE_GDS=$(ENGINE_GDS) \
+                    IMAGE_OUTPUT=$(ENGINE_IMAGE) \
+                    IMAGE_WIDTH=800
+
+$(ENGINE_DIR)/stamps/image.hash: $(ENGINE_GDS) FORCE
+	$(call stamp,$@,flow/det_engine/image.py $(ENGINE_GDS),$(ENGINE_IMAGE_ENV))
+
+$(ENGINE_IMAGE): $(ENGINE_DIR)/stamps/image.hash
+	env $(ENGINE_IMAGE_ENV) klayout -zz -r flow/det_engine/image.py
+
+# -----------------------------------------------------------------------------
+# Partition views
+# -----------------------------------------------------------------------------
+# The abstract and each corner's Liberty come from the routed engine, each in
+# an OpenROAD session of its own.
+ENGINE_VIEWS    := $(ENGINE_DIR)/views
+ENGINE_VIEW_ENV := KIT_DIR=$(KIT_DIR) \
+                   FLOW_THREADS=$(ENGINE_THREADS) \
+                   ENGINE_DB=$(ENGINE_FINAL) \
+                   ENGINE_SDC=$(ENGINE_SDC) \
+                   ENGINE_VIEWS=$(ENGINE_VIEWS) \
+                   ENGINE_CLOCK_TREE=1
+
+ENGINE_VIEW_FILES := $(ENGINE_VIEWS)/det_engine.lef \
+                     $(foreach corner,slow typical fast,$(ENGINE_VIEWS)/det_engine_$(corner).lib)
+
+# $(call engine_view,VIEW,OUTPUT)
+define engine_view
+$(ENGINE_DIR)/stamps/view_$1.hash: $(ENGINE_FINAL) FORCE | $(KIT_DONE)
+	$$(call stamp,$$@,$(ENGINE_FLOW) flow/engine_views.tcl $(ENGINE_SDC) $(ENGINE_FINAL),$(ENGINE_VIEW_ENV))
+
+$2: $(ENGINE_DIR)/stamps/view_$1.hash
+	$$(call openroad,$(ENGINE_VIEW_ENV) VIEW=$1,$(ENGINE_THREADS),flow/engine_views.tcl,$(ENGINE_DIR)/logs/view_$1.log)
+endef
+
+$(eval $(call engine_view,lef,$(ENGINE_VIEWS)/det_engine.lef))
+$(foreach corner,slow typical fast,$(eval $(call engine_view,$(corner),$(ENGINE_VIEWS)/det_engine_$(corner).lib)))
+
+# -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
 # $(call engine_check,DATABASE,LOG)
@@ -114,13 +219,23 @@ endef
 # Targets
 # -----------------------------------------------------------------------------
 .PHONY: det_engine-synth det_engine-floorplan det_engine-pdn det_engine-gpl \
-        det_engine-place det_engine-check det_engine-early det_engine-ci
+        det_engine-place det_engine-check det_engine-early det_engine-ci \
+        det_engine-cts det_engine-route det_engine-final det_engine-gds \
+        det_engine-views det_engine-signoff
 
 det_engine-synth:     $(ENGINE_NETLIST)
 det_engine-floorplan: $(ENGINE_FLOORPLAN)
 det_engine-pdn:       $(ENGINE_PDN)
 det_engine-gpl:       $(ENGINE_GPL)
 det_engine-place:     $(ENGINE_PLACED)
+det_engine-cts:       $(ENGINE_CTS_REPAIRED)
+det_engine-route:     $(ENGINE_ROUTED)
+det_engine-final:     $(ENGINE_FINAL)
+det_engine-gds:       $(ENGINE_GDS) $(ENGINE_IMAGE)
+det_engine-views:     $(ENGINE_VIEW_FILES)
+
+det_engine-signoff: $(ENGINE_GDS)
+	$(SIGNOFF) run signoff/det_engine.toml --out $(BUILD)/signoff/det_engine.full -j $(ENGINE_THREADS)
 
 det_engine-check: $(ENGINE_PLACED)
 	$(call engine_check,$(ENGINE_PLACED),$(ENGINE_DIR)/logs/check_floorplan.log)
@@ -133,5 +248,5 @@ det_engine-ci: $(ENGINE_GPL)
 	$(call engine_check,$(ENGINE_GPL),$(ENGINE_DIR)/logs/check_floorplan_gpl.log)
 	$(SIGNOFF) run signoff/det_engine.toml --early $(ENGINE_GPL)
 
-ALL += det_engine-place det_engine-check
+ALL += det_engine-place det_engine-check det_engine-gds det_engine-views
 CI  += det_engine-ci

@@ -68,8 +68,6 @@ proc stack_macros {master_name side orient gap_um} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set core  [$block getCoreArea]
-    set row   [[lindex [$block getRows] 0] getSite]
-    set row_height [$row getHeight]
 
     set insts {}
     foreach inst [block_insts] {
@@ -82,14 +80,19 @@ proc stack_macros {master_name side orient gap_um} {
     }
     set insts [lmap item [lsort -dictionary -index 0 $insts] {lindex $item 1}]
 
+    # Every signal pin of the SRAMs sits on the M4 track grid only when the
+    # macro's origin is a whole number of M4 pitches from the die's, so each
+    # origin and gap is snapped to that pitch. Three banks off the grid left
+    # the router no path to their pins.
+    set pitch  [[[ord::get_db_tech] findLayer M4] getPitch]
     set master [[lindex $insts 0] getMaster]
-    set gap    [expr {round($gap_um * $dbu / $row_height) * $row_height}]
+    set gap    [expr {int(ceil(double($gap_um * $dbu) / $pitch)) * $pitch}]
     set stack  [expr {[llength $insts] * [$master getHeight] + ([llength $insts] - 1) * $gap}]
     set y      [expr {([$core yMin] + [$core yMax] - $stack) / 2}]
-    set y      [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
     set x      [expr {$side eq "west" ? [$core xMin] : [$core xMax] - [$master getWidth]}]
 
     foreach inst $insts {
+        set y [expr {int(ceil(double($y) / $pitch)) * $pitch}]
         $inst setOrient $orient
         $inst setLocation $x $y
         $inst setPlacementStatus FIRM
