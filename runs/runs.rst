@@ -10,7 +10,8 @@ Runs
 Every run that decided something is listed below, failed ones too. Slack is
 in picoseconds at the slow corner (SS, 0.63 V, 100 C) with scan flops, clock
 gates, 5% derates and the specified uncertainty. Before the clock tree the
-clocks are ideal and the parasitics are the placer's estimates. Hold is not
+clocks are ideal and the parasitics are the placer's estimates. From the tree
+on, slack is the worst of the slow and fast corners. Hold is not
 repaired before the clock tree, so it is left blank there. Figures that rest
 on the SRAM views are estimates, since those views are typical only.
 
@@ -58,6 +59,16 @@ on the SRAM views are estimates, since those views are typical only.
      -
      - 33,472 cells and 1,204 taps, 54.1% utilization, core 9,509 um2
      - 7f15bac
+   * - E3
+     - det_engine
+     - global routing; detailed routing stopped (DRT-0255)
+     - +10.2
+     - 0
+     - -1.9
+     - 0
+     -
+     - 35,230 cells, 56.6% utilization
+     - dca14ed
    * - T1
      - det_top
      - detailed placement
@@ -79,5 +90,6 @@ Record                          Runs
 ==============================  ===============================================
 ``sizing.rst``                  S1, the choice of ``STATES``
 ``engine_placement.rst``        E1 and E2
+``engine_route.rst``            E3
 ``top_placement.rst``           T1
 ==============================  ===============================================
