@@ -25,6 +25,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports test_mode]
 # Scan shift: every scan flop takes its scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
+# Scan shift: the tester holds the detector reset released while the chains
+# shift. In test mode rst_n passes the synchronizers and gates smp_ready and
+# llr_valid and llr_data, and a port-to-port path cannot fit in the two half
+# periods that the ports get outside.
+set_case_analysis 1 [get_ports rst_n]
 
 # -----------------------------------------------------------------------------
 # Drivers and loads
@@ -101,14 +106,10 @@ set_output_delay {*}$hclk_outside -min 0    [get_ports {scan_out[17]}]
 # -----------------------------------------------------------------------------
 # Detector reset
 # -----------------------------------------------------------------------------
-# rst_n is asynchronous to both clocks, and in test mode it drives the
-# detector's reset directly. It gets half a period outside like any other
-# input, and its paths are bounded to one shift period in all.
+# rst_n is held by case analysis above and gets half a period outside like
+# any other input.
 set_input_delay  {*}$clk_outside -max 5000 [get_ports rst_n]
 set_input_delay  {*}$clk_outside -min 0    [get_ports rst_n]
-set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
-# rst_n is asynchronous, so a hold or removal check against clk means nothing.
-set_false_path -hold -from [get_ports rst_n]
 
 # -----------------------------------------------------------------------------
 # Crossings between clk and hclk

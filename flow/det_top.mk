@@ -20,15 +20,38 @@ endif
 # Synthesis
 TOP_PERIOD_PS      := 1176
 
-# Engine views: written from the placed engine until it is routed
+# Engine views: placed (written here from the engine's placed database,
+# clocks ideal) or routed (the engine's own views, with its clock tree)
+TOP_ENGINE_STAGE   := placed
+ifeq ($(TOP_ENGINE_STAGE),routed)
+TOP_VIEWS          := $(ENGINE_VIEWS)
+TOP_VIEW_TREE      := 1
+else
 TOP_VIEWS          := $(TOP_DIR)/engine
 TOP_VIEW_SOURCE    := $(ENGINE_PLACED)
 TOP_VIEW_TREE      := 0
+endif
 
 # Placement
 TOP_PLACE_DENSITY  := 0.60
 TOP_SETUP_MARGIN   := 10
 TOP_MAX_LAYER      := M7
+
+# Clock trees and repair after them (times in ps, lengths in um)
+TOP_CLOCK_BUFFER   := BUFx12_ASAP7_75t_L
+TOP_BRANCH_BUFFER  := BUFx16f_ASAP7_75t_L
+TOP_GROUP_SPAN     := 80
+TOP_CLOCK_WIRE     := 60
+TOP_BALANCE_STEP   := 12
+TOP_HOLD_MARGIN    := 25
+
+# Routing
+TOP_ROUTE_ADJUST   := 0.25
+TOP_ROUTE_ITERS    := 64
+# Fill of every flavour, since the filler must match its neighbours' implant
+TOP_FILL_CELLS     := $(foreach vt,L R SL,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) \
+                        DECAPx4_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
+                        FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 # Every OpenROAD stage sees these.
 TOP_ENV := FLOW_DESIGN=det_top \
@@ -86,6 +109,8 @@ TOP_VIEW_ENV := KIT_DIR=$(KIT_DIR) \
 TOP_ENGINE_LEF := $(TOP_VIEWS)/det_engine.lef
 TOP_ENGINE_LIB := $(foreach corner,slow typical fast,$(TOP_VIEWS)/det_engine_$(corner).lib)
 
+# Routed views are the engine's own targets.
+ifneq ($(TOP_ENGINE_STAGE),routed)
 # $(call top_view,VIEW,OUTPUT)
 define top_view
 $(TOP_DIR)/stamps/view_$1.hash: $(TOP_VIEW_SOURCE) FORCE | $(KIT_DONE)
@@ -97,6 +122,7 @@ endef
 
 $(eval $(call top_view,lef,$(TOP_ENGINE_LEF)))
 $(foreach corner,slow typical fast,$(eval $(call top_view,$(corner),$(TOP_VIEWS)/det_engine_$(corner).lib)))
+endif
 
 # -----------------------------------------------------------------------------
 # Floorplan, power grid and placement
@@ -119,6 +145,68 @@ $(eval $(call top_stage,pdn,$(TOP_FLOORPLAN),$(TOP_PDN),flow/det_top/pdn.tcl,$(T
 $(eval $(call top_stage,place,$(TOP_PDN),$(TOP_PLACED),flow/det_top/place.tcl,flow/scan_replace.tcl $(TOP_ENGINE_LIB)))
 
 # -----------------------------------------------------------------------------
+# Clock trees, routing and final database
+# -----------------------------------------------------------------------------
+# From the tree on, setup is repaired at the slow corner and hold at both.
+TOP_TREE_ENV := $(filter-out FLOW_CORNERS=%,$(TOP_ENV)) \
+                FLOW_CORNERS="slow fast" \
+                TOP_VIEW_TREE=$(TOP_VIEW_TREE) \
+                TOP_CLOCK_BUFFER=$(TOP_CLOCK_BUFFER) \
+                TOP_BRANCH_BUFFER=$(TOP_BRANCH_BUFFER) \
+                TOP_GROUP_SPAN=$(TOP_GROUP_SPAN) \
+                TOP_CLOCK_WIRE=$(TOP_CLOCK_WIRE) \
+                TOP_BALANCE_STEP=$(TOP_BALANCE_STEP) \
+                TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+                TOP_ROUTE_ADJUST=$(TOP_ROUTE_ADJUST) \
+                TOP_ROUTE_ITERS=$(TOP_ROUTE_ITERS) \
+                TOP_FILL_CELLS="$(TOP_FILL_CELLS)"
+
+TOP_TREE_FLOW := $(TOP_FLOW) flow/det_top/post_tree.tcl
+
+# $(call top_tree_stage,NAME,INPUT,OUTPUT,SCRIPT,EXTRA INPUTS)
+define top_tree_stage
+$(TOP_DIR)/stamps/$1.hash: $2 $5 FORCE | $(KIT_DONE)
+	$$(call stamp,$$@,$(TOP_TREE_FLOW) $4 $(TOP_SDC) $2 $5,$(TOP_TREE_ENV))
+
+$3: $(TOP_DIR)/stamps/$1.hash
+	$$(call openroad,$(TOP_TREE_ENV) FLOW_STAGE=$1 FLOW_INPUT=$2 FLOW_OUTPUT=$3,$(TOP_THREADS),$4,$(TOP_DIR)/logs/$1.log)
+endef
+
+TOP_CTS          := $(TOP_DIR)/5_cts.odb
+TOP_GLOBAL_ROUTE := $(TOP_DIR)/6_1_global_route.odb
+TOP_ROUTED       := $(TOP_DIR)/6_2_detail_route.odb
+TOP_FINAL        := $(TOP_DIR)/6_final.odb
+TOP_GDS          := $(TOP_DIR)/6_final.gds
+TOP_PICTURE      := $(TOP_DIR)/reports/det_top.png
+
+$(eval $(call top_tree_stage,cts,$(TOP_PLACED),$(TOP_CTS),flow/det_top/cts.tcl,$(TOP_ENGINE_LIB)))
+$(eval $(call top_tree_stage,global_route,$(TOP_CTS),$(TOP_GLOBAL_ROUTE),flow/det_top/global_route.tcl,$(TOP_ENGINE_LIB)))
+$(eval $(call top_tree_stage,detail_route,$(TOP_GLOBAL_ROUTE),$(TOP_ROUTED),flow/det_top/detail_route.tcl,$(TOP_ENGINE_LIB)))
+$(eval $(call top_tree_stage,finish,$(TOP_ROUTED),$(TOP_FINAL),flow/det_top/finish.tcl,$(TOP_ENGINE_LIB) constraints/det_top.shift.sdc))
+
+# The final DEF is streamed with the platform's layer map. Each engine takes
+# its layout from the engine's GDS once that exists; until then, and for the
+# SRAMs, which have no layout in the platform, the cell stays empty.
+TOP_ENGINE_GDS := $(wildcard $(ENGINE_DIR)/6_final.gds)
+TOP_GDS_ENV    := KIT_DIR=$(KIT_DIR) \
+                  STREAM_DESIGN=det_top \
+                  STREAM_DEF=$(TOP_DIR)/6_final.def \
+                  STREAM_OUTPUT=$(TOP_GDS) \
+                  STREAM_LEFS="$(TOP_ENGINE_LEF)" \
+                  STREAM_MACROS="$(TOP_MACROS)" \
+                  STREAM_BLOCKS="$(TOP_ENGINE_GDS)"
+
+$(TOP_DIR)/stamps/gds.hash: $(TOP_FINAL) FORCE | $(KIT_DONE)
+	$(call stamp,$@,$(TOP_FLOW) flow/det_top/stream.py $(TOP_FINAL) $(TOP_ENGINE_LEF) $(TOP_ENGINE_GDS),$(TOP_GDS_ENV))
+
+$(TOP_GDS): $(TOP_DIR)/stamps/gds.hash
+	env $(TOP_GDS_ENV) klayout -zz -r flow/det_top/stream.py 2>&1 | tee $(TOP_DIR)/logs/gds.log
+
+$(TOP_PICTURE): $(TOP_GDS) flow/det_top/picture.py
+	env STREAM_GDS=$(TOP_GDS) PICTURE=$@ PICTURE_LAYERS=$(KIT_DIR)/KLayout/asap7.lyp \
+	    klayout -zz -r flow/det_top/picture.py 2>&1 | tee $(TOP_DIR)/logs/picture.log
+
+# -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
 TOP_CHECKED := $(TOP_DIR)/reports/check_floorplan.txt
@@ -134,7 +222,8 @@ $(TOP_CHECKED): $(TOP_DIR)/stamps/check.hash
 # Targets
 # -----------------------------------------------------------------------------
 .PHONY: det_top-synth det_top-views det_top-floorplan det_top-pdn det_top-place \
-        det_top-check det_top-early
+        det_top-check det_top-early det_top-cts det_top-route det_top-final \
+        det_top-gds det_top-signoff
 
 det_top-synth:     $(TOP_NETLIST)
 det_top-views:     $(TOP_ENGINE_LEF) $(TOP_ENGINE_LIB)
@@ -142,8 +231,16 @@ det_top-floorplan: $(TOP_FLOORPLAN)
 det_top-pdn:       $(TOP_PDN)
 det_top-place:     $(TOP_PLACED)
 det_top-check:     $(TOP_CHECKED)
+det_top-cts:       $(TOP_CTS)
+det_top-route:     $(TOP_ROUTED)
+det_top-final:     $(TOP_FINAL)
+det_top-gds:       $(TOP_GDS) $(TOP_PICTURE)
+
+# A top's drc takes most of the run, so the whole run stays outside CI.
+det_top-signoff: $(TOP_GDS)
+	$(SIGNOFF) run signoff/det_top.toml --out $(BUILD)/signoff/det_top -j $(TOP_THREADS)
 
 det_top-early: $(TOP_PLACED)
 	$(SIGNOFF) run signoff/det_top.toml --early $(TOP_PLACED)
 
-ALL += det_top-place det_top-check
+ALL += det_top-place det_top-check det_top-gds

@@ -79,6 +79,16 @@ on the SRAM views are estimates, since those views are typical only.
      -
      - 9,824 cells and 7,793 taps, die 159.3 x 443.9 um
      - dab3a33
+   * - T2
+     - det_top
+     - routed, GDS, whole sign-off run
+     - +22.1
+     - 0
+     - -50.5
+     - 0
+     - 0 router
+     - 11,181 cells, 60.6% utilization with macros
+     - dca14ed
 
 Records
 =======
@@ -92,4 +102,5 @@ Record                          Runs
 ``engine_placement.rst``        E1 and E2
 ``engine_route.rst``            E3
 ``top_placement.rst``           T1
+``top_route.rst``               T2
 ==============================  ===============================================

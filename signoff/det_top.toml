@@ -59,6 +59,55 @@ stage  = "layout"
 reason = "the flow swaps flops for scan flops and stitches the top's chains after global placement"
 
 # -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["hburst", "hprot", "htrans[0]", "hwdata[14]", "hwdata[15]", "hwdata[22]", "hwdata[23]", "hwdata[30]", "hwdata[31]"]
+reason = "AHB-Lite carries them, and the slave needs none of them: it takes no burst or protection information, tells a transfer from idle by htrans[1] alone, and its registers have no field at these data bits"
+
+[[allow]]
+what   = "constant_output"
+names  = ["hrdata[23]", "hrdata[31]"]
+reason = "no register has a field at read-data bits 23 and 31, and the ID value is 0 there, so both always read 0 as the register map specifies"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+# In shift mode test_mode passes rst_n around the reset synchronizers.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "in shift mode test_mode hands rst_n straight to the detector's reset, and the tester holds it steady while the chains shift"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "detector reset, asserted asynchronously and released through the two-stage reset synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config.u_slave.request"]
+reason = "configuration request of the four-phase handshake, a level held until the acknowledge is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config.u_load.acknowledge", "u_config.u_load.ask", "u_config.u_load.loaded", "u_config.u_load.detector_empty"]
+reason = "handshake acknowledge, load request and the STATUS bits LOADED and EMPTY, independent one-bit levels, each from its own flop"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config.u_sectors.gray", "u_config.u_sectors.count[15]"]
+reason = "SECTORS count in Gray code from a register, one bit changing per sector, and cleared by the detector reset in one step. The Gray code's top bit equals the binary count's, so synthesis keeps one register, count[15], for both"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config.u_slave.held_taps", "u_config.u_slave.held_quarter"]
+reason = "held copy, written only as the request rises and unchanged until the acknowledge is seen, and loaded only with an enable built from the output of u_config.u_request_sync"
+
+# -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------
 # Feed points on the M9 straps under each bump pad, from the bump array of

@@ -1,0 +1,41 @@
+# =============================================================================
+# picture.py
+# Small layout picture of the top level
+# =============================================================================
+
+import os
+import sys
+
+import pya
+
+gds = os.environ["STREAM_GDS"]
+picture = os.environ["PICTURE"]
+layer_properties = os.environ["PICTURE_LAYERS"]
+
+# About 800 pixels tall at the die's aspect ratio, every level of the
+# hierarchy drawn
+height = 800
+
+view = pya.LayoutView()
+view.load_layout(gds, True)
+view.load_layer_props(layer_properties)
+view.max_hier()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.set_config("ghost-cells-visible", "false")
+view.zoom_fit()
+
+box = view.active_cellview().cell.dbbox()
+if box.height() <= 0:
+    sys.exit("picture: %s has an empty top cell" % gds)
+width = int(round(height * box.width() / box.height()))
+
+partial = picture + ".partial.png"
+view.save_image(partial, width, height)
+os.replace(partial, picture)
+
+size = os.path.getsize(picture)
+if size > 300000:
+    sys.exit("picture: %s is %d bytes, over 300 kB" % (picture, size))
+print("picture: %s, %d x %d pixels, %d bytes" % (picture, width, height, size))
