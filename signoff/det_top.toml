@@ -74,13 +74,8 @@ reason = "no register has a field at read-data bits 23 and 31, and the ID value 
 # -----------------------------------------------------------------------------
 # Crossings
 # -----------------------------------------------------------------------------
-# In shift mode test_mode passes rst_n around the reset synchronizers.
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-modes  = ["shift"]
-reason = "in shift mode test_mode hands rst_n straight to the detector's reset, and the tester holds it steady while the chains shift"
-
+# The shift mode holds rst_n released by case analysis, so it has no reset
+# crossing of its own.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]

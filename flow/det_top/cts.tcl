@@ -362,5 +362,6 @@ check_macros
 check_supplies
 check_constraints
 report_clock_tree 5_cts
+report_chains 5_cts
 report_top_stage 5_cts
 write_checkpoint [flow_setting FLOW_OUTPUT]
