@@ -63,3 +63,28 @@ engine exists yet.
 The global-route database also held 77 maximum-slew violations on SE and LLR
 data pins. A final design-rule repair was added after the timing repairs of
 both repair stages, and it has not run yet.
+
+Run E4
+======
+
+The engine was taken through the flow again with every macro origin on the
+M4 pitch (commit dca14ed). The sample banks now stand at y = 36.288, 42.864,
+49.44 and 56.016 um and the register files at 20.88 and 49.488 um. The
+figures of the stages that finished are below.
+
+==========================  =========  =========  =====================
+Stage                       Setup WNS  Setup TNS  Notes
+==========================  =========  =========  =====================
+Detailed placement          +47.2 ps   0          slow corner, ideal
+                                                  clock
+Repair after the tree       +24.8 ps   0          258 ps mean latency,
+                                                  35.7 ps skew at SS
+Global routing              -13.2 ps   -239 ps    no overflow, 220,564
+                                                  um of wire
+==========================  =========  =========  =====================
+
+The first pass of detailed routing completed with 11,079 violations and no
+DRT-0255 error, so every SRAM pin was reached. The later passes were still
+running when this record was written, so the engine has no routed database,
+GDS or sign-off run yet, and its setup miss at global routing has not been
+repaired.

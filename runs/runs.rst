@@ -69,6 +69,16 @@ on the SRAM views are estimates, since those views are typical only.
      -
      - 35,230 cells, 56.6% utilization
      - dca14ed
+   * - E4
+     - det_engine
+     - global routing; detailed routing in progress
+     - -13.2
+     - -239
+     -
+     - 0
+     - 11,079 after pass 1
+     - 35,101 cells, 56.6% utilization
+     - dca14ed
    * - T1
      - det_top
      - detailed placement
@@ -100,7 +110,7 @@ Record                          Runs
 ==============================  ===============================================
 ``sizing.rst``                  S1, the choice of ``STATES``
 ``engine_placement.rst``        E1 and E2
-``engine_route.rst``            E3
+``engine_route.rst``            E3 and E4
 ``top_placement.rst``           T1
 ``top_route.rst``               T2
 ==============================  ===============================================
