@@ -9,7 +9,10 @@ Findings
 
 The plan was reviewed against the requirements before design work started.
 Each finding below was shown with a concrete failing case, and the plan was
-changed before the RTL was written. The last column names the testbench run
+changed before the RTL was written. Findings R10 to R14 came from a second
+review of the plan after the RTL existed. Their fixes went into the
+specification, the reference model and the RTL, and where the design already
+prevented a case the reason is given instead. The last column names the testbench run
 or the flow run that exercises the case. Run names are those of the top-level
 testbench (``+test=NAME``).
 
@@ -73,7 +76,7 @@ testbench (``+test=NAME``).
        A valid bit that powers up at 1 writes a stray word into a reorder
        bank.
      - serious
-     - The synchronized reset is ORed into every clock-gate enable, and the
+     - The logic reset is ORed into every clock-gate enable, and the
        reset lasts at least four ``clk`` cycles (specification, Resets).
      - ``reset_detector`` (a detector reset while the output logic is gated);
        the four-state simulation after reset is a sign-off script that is
@@ -93,10 +96,11 @@ testbench (``+test=NAME``).
        registered ``smp_ready`` with a synchronous reset is still 1 at the
        next edge, so a transfer completes into logic already in reset.
      - minor
-     - ``smp_ready`` and ``llr_valid`` are gated by the asynchronously
-       asserted synchronized reset (specification, Resets).
-     - ``reset_detector`` (no transfer completes at or after the first edge
-       after ``rst_n`` falls)
+     - ``smp_ready`` and ``llr_valid`` were gated by the asynchronously
+       asserted synchronized reset. Replaced by the fix of R12, in which the
+       ports close before the logic behind them is reset.
+     - ``reset_detector`` (no transfer completes from the third edge after
+       ``rst_n`` falls)
    * - R8
      - Raw metrics {0, -20, -60, -60} offset by their minimum and saturated
        become {42, 40, 0, 0}, which shrinks the margin between the two best
@@ -118,3 +122,77 @@ testbench (``+test=NAME``).
      - ``extremes`` (samples, taps and a priori values at their extremes,
        compared with the model); the model's own check compares the modulo
        arithmetic with exact integer arithmetic at the same inputs
+   * - R10
+     - Deciding transitions have equal alpha plus beta, ``La(1) = 15``, and
+       channel terms 60 and 80 below the best branch (symbol 3) for symbols 1
+       and 0. Both are floored to a branch metric of 0, so the posterior of
+       symbol 1 is 0 and ``Le(1)`` comes out as -15 where the exact value is
+       +20. The decoder gets its own belief back negated, and a model written
+       from the plan agrees.
+     - serious
+     - The LLR unit takes alpha minus the channel metric ``d1 + d2`` plus
+       beta, with no a priori term, offset or floor, and ``Le(v)`` is the
+       saturated difference of the symbol maxima. The a priori LLRs enter
+       the hard symbol only. The recursions keep the floored branch metrics.
+       The backward BMU hands the channel metrics on, and the LLR unit keeps
+       its four stages, so the latency stays at 269 cycles (specification,
+       Symbol LLRs and Stages).
+     - ``extremes`` (the example above placed among random inputs, compared
+       with the model bit for bit); the model's check against an exact
+       max-log reference without the floor
+   * - R11
+     - A quarter of 100 symbols leaves positions 36 to 63 of its last window
+       stale. A backward pass started at position 63 runs through them, and
+       the reorder drain sends 64 results where 36 are due.
+     - serious
+     - No change. QUARTER counts windows, so a quarter is always QUARTER + 1
+       whole windows and the quarter-end tag always falls on position 63
+       (specification, Sector quarters).
+     - ``quarters`` (quarters of one and two windows), ``registers``
+       (QUARTER field)
+   * - R12
+     - ``smp_ready`` is high and ``rst_n`` falls 600 ps before a ``clk``
+       edge. The asynchronously asserted reset drops ``smp_ready`` about
+       100 ps later, inside the setup window of the iteration buffer behind
+       its 470 ps of logic, so its pointers can tear while it is not in
+       reset. ``llr_valid`` does the same to the LDPC decoder, and STA does
+       not time the assertion.
+     - serious
+     - ``rst_n`` passes a two-stage synchronizer without asynchronous reset
+       in both directions. Stage 2 of ``u_reset_sync`` and of
+       ``u_port_reset_sync`` gate ``smp_ready`` and ``llr_valid``, and the
+       logic reset follows two flops later. A transfer at the first two or
+       three edges after ``rst_n`` falls is taken and then discarded
+       (specification, Resets).
+     - every run (``smp_ready`` and ``llr_valid`` change only at rising
+       ``clk`` edges); ``reset_detector`` (``rst_n`` falling 0.2 ns and
+       0.6 ns before an edge and in mid-cycle, ports closed from the third
+       edge)
+   * - R13
+     - With 4096-symbol quarters, ``rst_n`` is pulsed after 1000 symbols. The
+       iteration buffer goes on with symbol 1000, which the detector takes
+       as symbol 0, so the quarter-end tag lands 1000 symbols into every
+       later sector and the recursions run across real sector boundaries.
+     - serious
+     - The first beat taken after a detector reset begins a sector, and the
+       interrupted sector is discarded. The iteration buffer and the LDPC
+       decoder must abandon it and resume at a sector boundary
+       (specification, Resets, and interface specification, Sample lanes).
+       The RTL already clears the beat counter with the logic reset.
+     - ``reset_detector`` (the sector after each reset comes back whole, and
+       input that goes on in mid-sector after a reset is detected as a new
+       sector)
+   * - R14
+     - An apply waits for the end of a sector and ``hresetn`` withdraws the
+       request. A ``clk`` side that returns to idle only on its own reset
+       loads the held copy later, and if software has written and applied
+       new taps meanwhile the copy can tear or the new load can be lost.
+     - serious
+     - No RTL change. The ``clk`` side already loads only while it sees the
+       request, so it abandons the apply when the request falls, and the
+       ``hclk`` side raises a request only after the real acknowledge has
+       been seen low for eight cycles. The specification now states both
+       rules and the outcome of ``hresetn`` during a pending apply
+       (specification, Configuration).
+     - ``reset_ahb`` (``hresetn`` during a pending apply, then new taps
+       applied and the following sectors compared with the model)

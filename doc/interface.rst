@@ -75,7 +75,10 @@ Bits     Field
 
 A sector is ``64 * (QUARTER + 1)`` beats. The detector counts beats from its
 reset or from the last configuration load, so the first beat after either
-starts a sector.
+starts a sector (symbol 0 of quarter 0 on every lane). A detector reset
+discards the symbols and LLRs of the sector in progress, and the port carries
+no sector marker, so the iteration buffer and the LDPC decoder must abandon an
+interrupted sector and resume at a sector boundary.
 
 LLR lanes
 ---------
@@ -100,9 +103,10 @@ Handshakes
 
 Both ports transfer a beat at a rising edge of ``clk`` where valid and ready
 are both high. Once ``llr_valid`` is high it stays high, with ``llr_data``
-unchanged, until the beat is taken. While ``llr_valid`` is low, ``llr_data`` is zero.
-``smp_valid`` and ``smp_data`` may change
-in any cycle, and the detector takes no beat unless ``smp_ready`` is high.
+unchanged, until the beat is taken or a detector reset closes the port. While
+``llr_valid`` is low, ``llr_data`` is zero. ``smp_valid`` and ``smp_data`` may
+change in any cycle, and the detector takes no beat unless ``smp_ready`` is
+high.
 
 Timing at the ports
 -------------------
@@ -226,16 +230,21 @@ The outcome of each reset, alone and in any state, is given below.
 ===================================  ==========================================================
 Event                                Outcome
 ===================================  ==========================================================
-``rst_n`` falls                      From that edge on, ``smp_ready`` and ``llr_valid`` are
-                                     low, so no transfer completes at or after the first rising
-                                     edge of ``clk`` after ``rst_n`` falls. Every symbol and LLR
-                                     in flight is discarded. Registers keep their values.
-                                     LOADED and SECTORS read 0 within four ``hclk`` cycles.
-``rst_n`` rises                      The detector asks for a load. REQUEST rises when the slave
-                                     sees the ask, and the request follows once the handshake
-                                     has been idle for eight ``hclk`` cycles, with the register
-                                     values of that moment. ``smp_ready`` and LOADED rise after
-                                     the load. The first beat then starts a sector.
+``rst_n`` falls                      ``smp_ready`` and ``llr_valid`` fall just after the second
+                                     or third rising edge of ``clk`` after ``rst_n`` falls, and
+                                     change only on rising edges. A transfer can complete at the
+                                     first two edges, and at the third at most, and it is
+                                     discarded with every other symbol and LLR in flight. No
+                                     transfer completes from the fourth edge on while ``rst_n``
+                                     is low. Registers keep their values. LOADED and SECTORS
+                                     read 0 within four ``hclk`` cycles.
+``rst_n`` rises                      ``smp_ready`` and ``llr_valid`` stay low. The detector asks
+                                     for a load. REQUEST rises when the slave sees the ask, and
+                                     the request follows once the handshake has been idle for
+                                     eight ``hclk`` cycles, with the register values of that
+                                     moment. ``smp_ready`` and LOADED rise after the load. The
+                                     first beat then begins a sector, and the sector that the
+                                     reset interrupted is not resumed.
 ``rst_n`` during a load              The detector returns to idle. A request still high is
                                      served once the reset ends, so the load completes with the
                                      held values, even if the detector had loaded them before
@@ -245,12 +254,18 @@ Event                                Outcome
                                      side of the handshake to idle. An apply that waits for the
                                      eight idle cycles is dropped. The detector keeps running
                                      on its loaded configuration.
-``hresetn`` during a load            The load either completes with the held values or does
-                                     not happen, and the detector keeps a whole configuration,
-                                     never a mix. If the detector loads after all, its
-                                     acknowledge can keep REQUEST high for a few cycles after
-                                     ``hresetn`` rises, and writes to CTRL, TAPS and QUARTER
-                                     answer ERROR until it falls.
+``hresetn`` during a load            The request is withdrawn. A detector still waiting for the
+                                     end of the sector or for its engines to empty abandons
+                                     the load and resumes on its old configuration, unless it
+                                     is drained within the synchronizer delay, and then it
+                                     loads the whole held copy. The detector keeps a whole
+                                     configuration, never a mix. If the detector loads after
+                                     all, its acknowledge can keep REQUEST high for a few
+                                     cycles after ``hresetn`` rises, and writes to CTRL, TAPS
+                                     and QUARTER answer ERROR until it falls. A later apply
+                                     raises its request only after that acknowledge has been
+                                     seen low, so it loads the values written after the reset
+                                     whole.
 First ``hclk`` cycle after           A transfer whose address phase is in that cycle is served.
 ``hresetn`` rises                    A write of 1 to APPLY in it is accepted unless REQUEST is
                                      high, and its request rises after the eight idle cycles.
@@ -259,7 +274,10 @@ Both resets together                 Both sides return to idle. After both reset
                                      values, or values written before the request rises.
 ===================================  ==========================================================
 
-The detector reset must last at least four ``clk`` cycles.
+The detector reset must last at least four ``clk`` cycles. It passes a
+synchronizer in both directions, so the ports never change between clock
+edges, and the logic behind them takes the reset only after both ports have
+been closed for a whole cycle (detector specification, Resets).
 
 Other meetings
 --------------

@@ -62,23 +62,28 @@ Widths
 All widths and scale factors are fixed by the table below. Signed quantities
 are two's complement.
 
-=====================  ======  ===============  ===============================
-Quantity               Width   Range            Definition
-=====================  ======  ===============  ===============================
-Sample ``y``           6 s     -32 to 31        lane input
-A priori ``La(v)``     5 s     -16 to 15        lane input, ``La(0) = 0``
-Tap ``h``              6 s     -32 to 31        TAPS register
-Level ``L[i]``         8 s     -128 to 127      sum of signed taps, saturated
-Error ``e``            9 s     -159 to 159      ``y - L[i]``
-Distance ``d``         7 u     0 to 127         ``min(e*e >> 3, 127)``
-Raw metric ``raw``     10 s    -270 to 15       ``La(v) - d1 - d2``
-Branch metric          6 u     0 to 42          ``max(0, raw - top + B)``
-State metric           8 u     modulo 256       ACS result
-Normalized metric      8 s     -84 to 84        metric minus state 0's
-Transition sum         9 s     -168 to 210      alpha + gamma + beta
-Posterior ``LLR(v)``   10 s    -378 to 378      ``M(v) - M(0)``
-Extrinsic ``Le(v)``    6 s     -32 to 31        ``LLR(v) - La(v)``, saturated
-=====================  ======  ===============  ===============================
+=======================  ======  ===============  ===============================
+Quantity                 Width   Range            Definition
+=======================  ======  ===============  ===============================
+Sample ``y``             6 s     -32 to 31        lane input
+A priori ``La(v)``       5 s     -16 to 15        lane input, ``La(0) = 0``
+Tap ``h``                6 s     -32 to 31        TAPS register
+Level ``L[i]``           8 s     -128 to 127      sum of signed taps, saturated
+Error ``e``              9 s     -159 to 159      ``y - L[i]``
+Distance ``d``           7 u     0 to 127         ``min(e*e >> 3, 127)``
+Channel metric ``c``     8 u     0 to 254         ``d1 + d2``
+Raw metric ``raw``       10 s    -270 to 15       ``La(v) - c``
+Branch metric            6 u     0 to 42          ``max(0, raw - top + B)``
+State metric             8 u     modulo 256       ACS result
+Normalized metric        8 s     -84 to 84        metric minus state 0's
+Transition sum ``m``     10 s    -422 to 168      alpha - c + beta, normalized
+Extrinsic difference     11 s    -590 to 590      ``Mc(v) - Mc(0)``
+Hard-symbol metric       10 s    -438 to 183      ``Mc(v) + La(v)``
+Extrinsic ``Le(v)``      6 s     -32 to 31        extrinsic difference, saturated
+=======================  ======  ===============  ===============================
+
+The recursions use the branch metric, and the LLR unit uses the channel
+metric. Both are formed from the same two distances (`Branch metrics`_).
 
 Ideal levels
 ------------
@@ -100,12 +105,13 @@ of squared sample error.
 
 For each symbol, the distance of each sample to each of the 16 levels is
 ``d = min((y - L[i])^2 >> 3, 127)``. A distance of 127 therefore means an
-error of 32 or more. The raw metric of the branch from state ``s`` with symbol
-``v`` is
+error of 32 or more. The channel metric and the raw metric of the branch from
+state ``s`` with symbol ``v`` are
 
 .. math::
 
-   raw(s, v) = La(v) - d_1[\{v_1, s\}] - d_2[\{v_0, v_1, s_2, s_1\}]
+   c(s, v) = d_1[\{v_1, s\}] + d_2[\{v_0, v_1, s_2, s_1\}], \qquad
+   raw(s, v) = La(v) - c(s, v)
 
 Let ``top`` be the largest raw metric of the 32 branches. The branch metric is
 ``gamma(s, v) = max(0, raw(s, v) - top + B)`` with ``B = 42``. The most likely
@@ -166,18 +172,28 @@ Symbol LLRs
 For the symbol at position t the LLR unit first normalizes the forward metric
 ``alpha_t`` and the backward metric ``beta_{t+1}`` against state 0. The
 difference is exact as a signed 8-bit number, because the spread is at most
-2B. For each branch it forms the transition sum
+2B. For each branch it forms the transition sum from the channel metric
+``c_t(s, v) = d1 + d2``, the two distances of the branch without the a priori
+term, the offset or the floor.
 
 .. math::
 
-   m(s, v) = \hat\alpha_t(s) + \gamma_t(s, v) + \hat\beta_{t+1}(s')
+   m(s, v) = \hat\alpha_t(s) - c_t(s, v) + \hat\beta_{t+1}(s')
 
-and for each symbol value the largest sum over its eight branches,
-``M(v)``. The posterior LLR is ``LLR(v) = M(v) - M(0)`` and the extrinsic LLR
-is ``Le(v) = sat6(LLR(v) - La(v))`` for v from 1 to 3, saturated to -32 and
-31. The difference before saturation lies between -393 and 394 and is formed
-exactly in 10 bits. The hard symbol is the value with the largest ``M(v)``,
-the lowest value winning a tie.
+For each symbol value ``Mc(v)`` is the largest sum over its eight branches.
+The extrinsic LLR is ``Le(v) = sat6(Mc(v) - Mc(0))`` for v from 1 to 3,
+saturated to -32 and 31. The difference before saturation lies between -590
+and 590 and is formed exactly in 11 bits. ``La(v)`` is the same on every
+branch of symbol v, so this is the exact max-log extrinsic LLR for the given
+alpha and beta, and no a priori term is subtracted. The hard symbol is the
+value with the largest ``Mc(v) + La(v)``, the lowest value winning a tie.
+
+The branch metrics are not used here, because their floor mixes the a priori
+and channel terms. When the branches of symbol 0 and of symbol v are all
+floored, a posterior formed from the branch metrics is 0, and subtracting
+``La(v)`` returns the decoder's own belief negated. With equal alpha plus beta,
+``La(1) = 15`` and channel terms 60 and 80 below the best branch for symbols 1
+and 0, that gives -15 where the channel says +20.
 
 Window schedule
 ===============
@@ -212,8 +228,12 @@ window P follows the last backward read of period P-1 by one cycle.
 Sector quarters
 ---------------
 
-A sector quarter is a whole number of windows, given by the QUARTER register
-(interface specification). The forward recursion starts from all-zero metrics
+A sector quarter is QUARTER + 1 whole windows of 64 symbols, from 1 to 256
+windows (QUARTER register, interface specification). The register counts
+windows, not symbols, so no quarter ends in a partial window, and the tag that
+marks the last symbol of a quarter always falls on position 63 of a window.
+The backward recursion of the last window and the reorder drain therefore
+always cover 64 positions. The forward recursion starts from all-zero metrics
 at the first window of a quarter, since engines 1 to 3 start mid-sector. The
 backward recursion of the last window of a quarter starts from all-zero
 metrics with no warm-up. The sequencer keeps a valid and a last flag for each
@@ -254,23 +274,32 @@ Stage    Work
 0        bank address register
 1        bank read and bank multiplexer, sample errors, saturated squared
          distances to the 16 levels
-2        distance sums of the 32 branches, smallest sum of each symbol value
-3        largest raw metric, offset and floor, branch metric register
+2        distance sums of the 32 branches (channel metrics), smallest sum of
+         each symbol value
+3        largest raw metric, offset and floor, branch metric register,
+         channel metric register
 4        ACS update; the forward path writes its store word, the backward
          path presents its store read address
-5        store read data, bank-select multiplexer, normalization, transition
-         sums
-6        first two levels of the eight-way maximum trees
-7        last level of the maximum trees
-8        posterior and extrinsic LLRs, saturation, hard symbol, output
-         register
+5        store read data, bank-select multiplexer, normalization, normalized
+         beta minus the channel metrics
+6        transition sums, first level of the eight-way maximum trees
+7        last two levels of the maximum trees, a priori LLRs added for the
+         hard symbol
+8        extrinsic LLRs, saturation, hard symbol, output register
 9        reorder bank write
 =======  ===================================================================
 
 The largest raw metric is taken as the largest of the four values ``La(v)``
 minus the smallest distance sum of symbol v, which equals the largest of the
-32 raw metrics and leaves stage 2 with no subtraction. The a priori LLRs travel
-with the branch metrics and leave the BMU in the same register.
+32 raw metrics and leaves stage 2 with no subtraction. The a priori LLRs and
+the channel metrics travel with the branch metrics and leave the BMU in the
+same register, and only the backward BMU keeps its channel metrics.
+
+The alpha path from the store ends in stage 5 at its normalization, and the
+transition sums are formed in stage 6 from registered values, because the
+store read and the bank-select multiplexer leave little of stage 5. The a
+priori LLR of a symbol is added to both inputs of the last maximum level in
+parallel with their comparison.
 
 The stage table sets D, the number of cycles from a period start to its first
 reorder write, to 9.
@@ -409,6 +438,13 @@ other time. The held copy stays unchanged from the request's rise until the
 from it, and the path from the held copy to the working registers needs a
 bound of one ``clk`` period, where the synchronizer gives at least two.
 
+The ``clk`` side abandons a pending apply when it sees ``request`` fall before
+``drained``. ``pause`` then falls, the input stage resumes, and nothing is
+loaded. The request falls before its acknowledge only when ``hresetn`` cuts it
+short, so an AHB reset during a pending apply withdraws it. The one exception
+is a ``drained`` that comes while the ``clk`` side still sees the request,
+within the synchronizer delay, and then the whole held copy is loaded.
+
 The ``hclk`` side raises ``request`` only after ``request`` and the seen
 ``acknowledge`` have both been low for eight ``hclk`` cycles. In normal
 operation the handshake alone orders the two sides, and the wait matters only
@@ -417,7 +453,10 @@ after a reset. A request cut short by ``hresetn`` can still be seen by the
 in that time needs up to three ``hclk`` cycles to come back, about 12 ns at the
 functional clocks. The 20 ns wait makes that acknowledge arrive before the
 next request, so it is never taken for the acknowledge of a new load, and the
-held copy never changes while the ``clk`` side may still copy it.
+held copy never changes while the ``clk`` side may still copy it. A new
+request thus waits for the real acknowledge to be seen low, and an apply after
+an AHB reset loads its own taps and quarter length whole, even when the
+withdrawn apply was loaded after all.
 
 The table below gives the outcome of each reset alone in each state of the
 handshake, ``clk`` state as seen after the synchronizers.
@@ -429,8 +468,9 @@ Idle                      registers reset, no load               the detector as
                                                                  register values are loaded
 Request not yet seen      request withdrawn, no load             the request is served after the
                                                                  reset with the held values
-Request seen, waiting     no load, or a load of the held values  the request is served after the
-for ``drained``           if ``drained`` comes within the        reset with the held values
+Request seen, waiting     apply abandoned and no load, or a      the request is served after the
+for ``drained``           load of the whole held copy if         reset with the held values
+                          ``drained`` comes within the
                           synchronizer delay
 Loaded, acknowledge not   the load stands                        the held values are loaded again
 yet seen                                                         after the reset
@@ -467,21 +507,55 @@ given in `Output room`_.
 Resets
 ------
 
-The detector reset ``rst_n`` is asserted asynchronously and released
-synchronously by a two-stage synchronizer. It must last at least four ``clk``
-cycles. A detector reset alone discards every symbol and LLR in flight and
-leaves the AHB registers unchanged. ``smp_ready`` and ``llr_valid`` are gated
-by the synchronized reset, which asserts asynchronously, so neither port
-completes a transfer at the first edge after ``rst_n`` falls. The gate of
-``llr_valid`` and ``llr_data`` has a second synchronizer of ``rst_n`` of its
-own beside the LLR pins, because the first one stands in the west strip and
-its path across the die left no margin against the 590 ps output budget.
-Both release within one cycle of each other, and the output FIFO is empty in
-that cycle, so the order of release is free. After the reset
-the detector asks for a load of the current register values, and
-``smp_ready`` rises only when it has them. The synchronized reset is ORed into
-every clock-gate enable, so that it reaches flops behind closed gates. Every
-other ``clk`` flop uses a synchronous reset.
+The detector reset ``rst_n`` is taken through a two-stage synchronizer that
+has no asynchronous reset (``u_reset_sync``), so its assertion and its release
+both reach the logic on rising edges of ``clk``. A detector reset alone
+discards every symbol and LLR in flight and leaves the AHB registers
+unchanged. Three resets are derived from ``rst_n``, as the table below gives.
+
+=================  ====================================  =====================================
+Reset              Source                                Use
+=================  ====================================  =====================================
+Sample port reset  stage 2 of ``u_reset_sync``           gates ``smp_ready``
+LLR port reset     stage 2 of ``u_port_reset_sync``      gates ``llr_valid`` and ``llr_data``
+Logic reset        stage 4 of ``u_reset_sync``, the      every other ``clk`` flop, the
+                   sample port reset delayed by two      engines through their port register,
+                   ``clk`` flops                         the clock-gate enables and the
+                                                         ``clk`` side of the handshake
+=================  ====================================  =====================================
+
+The LLR port reset has a synchronizer of its own beside the LLR pins, because
+the first one stands in the west strip and its path across the die left no
+margin against the 590 ps output budget. In test mode ``rst_n`` bypasses both
+synchronizers, because their flops shift with the scan chains.
+
+Let edge 1 be the first rising edge of ``clk`` after ``rst_n`` falls. A first
+stage takes the fall at edge 1, or at edge 2 when ``rst_n`` falls inside its
+setup window, so each port reset falls just after edge 2 or edge 3.
+``smp_ready`` and ``llr_valid`` are a register ANDed with a port reset, so
+they change only just after rising edges of ``clk``. A transfer can complete
+at edges 1 and 2, and at edge 3 at most, and none completes at edge 4 or
+later while ``rst_n`` is low. The logic behind the ports still runs at those
+edges, so such a transfer is taken in the normal way and then discarded with
+everything else in flight. The logic reset falls just after edge 4 or 5, so
+the logic is reset at edge 5 or 6, when both port gates have been closed for
+at least one whole cycle. The engines take the reset one cycle later.
+
+After ``rst_n`` rises, the port resets are released at the second or third
+edge and the logic reset two cycles later. The port gates open first, but
+``smp_ready`` and ``llr_valid`` stay low, because their own registers are held
+by the logic reset until it is released. The detector then asks for a load
+of the current register values, and ``smp_ready`` rises only when it has
+them. The first beat taken after the reset begins a sector, as the input
+stage's beat counter is cleared by the logic reset. The symbols and LLRs of
+the interrupted sector are lost, so the iteration buffer and the LDPC decoder
+must abandon that sector and resume at a sector boundary.
+
+``rst_n`` must be low for at least four ``clk`` cycles. The first stage then
+takes it at three edges at least, and the logic reset is low at three edges
+or more. The logic reset is ORed into every clock-gate enable, so that it
+reaches flops behind closed gates. Every ``clk`` flop other than the
+synchronizers uses a synchronous reset.
 
 An AHB reset alone returns the registers to their reset values, returns the
 ``hclk`` side of the handshake to idle, and leaves the detector running on its
@@ -635,16 +709,16 @@ never overflows.
 Port outputs and clock gates
 ----------------------------
 
-``smp_ready`` is its register ANDed with the synchronized reset, and
-``llr_valid`` is its register ANDed with the output of the port's own reset
-synchronizer. ``llr_data`` is the output register ANDed with ``llr_valid``,
-so it is zero whenever ``llr_valid`` is low, during a reset too. EMPTY is high
-when the input stage holds no beat and its copy has stopped, no engine reports
+``smp_ready`` is its register ANDed with the sample port reset, and
+``llr_valid`` is its register ANDed with the LLR port reset (see `Resets`_).
+``llr_data`` is the output register ANDed with ``llr_valid``, so it is zero
+whenever ``llr_valid`` is low, during a reset too. EMPTY is high when the
+input stage holds no beat and its copy has stopped, no engine reports
 ``busy``, no reorder bank is full and no slot is held.
 
 Each clock gate opens for the stages that its flops capture, as the table
-below gives. Every enable is ORed with the synchronized reset, which in an
-engine is its port register of ``rst_n``.
+below gives. Every enable is ORed with the logic reset, which in an engine is
+its port register of ``rst_n``.
 
 ==================  ==========================================================
 Clock gate          Open while
@@ -690,11 +764,12 @@ delay. The recursion units, the LLR unit and the reorder and output logic have
 architectural clock gates, each a wrapper around the platform's ICG with its
 test enable on ``scan_en``.
 
-Scan is full. Every flop except the reset synchronizer is a scan flop, with
+Scan is full. Every flop is a scan flop, the synchronizers included, with
 chains per clock domain and no chain ending on a synchronizer's first stage.
-Each engine has four chains, and the top passes them through with its own
-``clk`` and ``hclk`` chains. In ``shift`` mode ``test_mode`` and ``scan_en``
-are held at 1 and both clocks run at 100 MHz.
+In test mode ``rst_n`` bypasses the reset synchronizers, so shifting them
+resets nothing. Each engine has four chains, and the top passes them through
+with its own ``clk`` and ``hclk`` chains. In ``shift`` mode ``test_mode`` and
+``scan_en`` are held at 1 and both clocks run at 100 MHz.
 
 Power is on M8 and M9 at the top, and each engine has its own grid up to M6
 with its supply pins on M6. The static IR-drop limit of 3% per rail is shared

@@ -25,7 +25,18 @@ def noisy_channel(rng, taps, sectors, length, sigma=2.5, prior_gain=3.0,
     a noisy soft estimate of each symbol. Arrays are (sectors, 4, length),
     quarters of a sector following each other in time."""
     symbols = rng.integers(0, 4, size=(sectors, model.LANES, length))
+    first, second = channel_samples(rng, taps, symbols, sigma)
 
+    truth = np.eye(4)[symbols]
+    soft = prior_gain * (truth[..., 1:] - truth[..., :1])
+    soft = soft + prior_sigma * rng.standard_normal(soft.shape)
+    priors = np.clip(np.rint(soft), -16, 15).astype(np.int64)
+    return symbols, first, second, priors
+
+
+def channel_samples(rng, taps, symbols, sigma):
+    """Noisy samples of the given symbols, in time order over the whole
+    array."""
     # first bit in time is bit 1 of the symbol
     stream = symbols.reshape(-1)
     bits = np.stack([(stream >> 1) & 1, stream & 1], axis=-1).reshape(-1)
@@ -34,14 +45,7 @@ def noisy_channel(rng, taps, sectors, length, sigma=2.5, prior_gain=3.0,
     ideal = sum(taps[j] * signs[3 - j:len(signs) - j] for j in range(4))
     samples = np.clip(np.rint(ideal + sigma * rng.standard_normal(ideal.shape)),
                       -32, 31).astype(np.int64)
-    first = samples[0::2].reshape(symbols.shape)
-    second = samples[1::2].reshape(symbols.shape)
-
-    truth = np.eye(4)[symbols]
-    soft = prior_gain * (truth[..., 1:] - truth[..., :1])
-    soft = soft + prior_sigma * rng.standard_normal(soft.shape)
-    priors = np.clip(np.rint(soft), -16, 15).astype(np.int64)
-    return symbols, first, second, priors
+    return samples[0::2].reshape(symbols.shape), samples[1::2].reshape(symbols.shape)
 
 
 def to_beats(first, second, priors):
@@ -86,6 +90,87 @@ def extreme_inputs(rng, sectors, length, segment):
             priors[sector, lane] = extreme_values(
                 rng, EXTREME_MODES[prior_mode], -16, 15, (length, 3))
     return first, second, priors
+
+
+# =============================================================================
+# Floored symbol zero
+# =============================================================================
+
+# A target of h0 alone makes every branch metric independent of the state, so
+# the backward metrics stay equal over all states. With these samples the
+# channel terms of symbols 1 and 0 lie 60 and 80 below symbol 3, and an a
+# priori LLR of 15 for symbol 1 floors both.
+FLOOR_TAPS    = (10, 0, 0, 0)
+FLOOR_SAMPLES = (12, 4)
+FLOOR_PRIORS  = (15, -16, 0)
+FLOOR_LE      = (20, 31, 31)
+FLOOR_SHARE   = 0.25
+
+
+def floor_exposed(taps, first, second, priors):
+    """Symbols whose extrinsic LLRs would change if the LLR unit took the
+    posterior from floored branch metrics and subtracted the a priori LLRs."""
+    gamma = model.branch_metrics(taps, first, second, priors)
+    _, alpha, after = model.recursions(taps, first, second, priors)
+    alpha_hat = model.signed(alpha - alpha[..., :1], 8)
+    beta_hat = model.signed(after - after[..., :1], 8)
+    best = (alpha_hat[..., :, None] + gamma + beta_hat[..., model.FOLLOWING]).max(axis=-2)
+    floored = np.clip(best[..., 1:] - best[..., :1] - priors,
+                      model.LLR_MIN, model.LLR_MAX)
+    extrinsic, _ = model.detect(taps, first, second, priors)
+    return np.any(floored != extrinsic, axis=-1)
+
+
+def floor_example_inputs(rng, sectors, length):
+    """Directed positions around the example, between positions of random
+    samples and priors. Swapping the two samples swaps the roles of symbols 1
+    and 2."""
+    shape = (sectors, model.LANES, length)
+    first = rng.integers(-32, 32, size=shape)
+    second = rng.integers(-32, 32, size=shape)
+    priors = rng.integers(-16, 16, size=shape + (3,))
+
+    directed = rng.integers(0, 3, size=shape) > 0
+    swap = rng.integers(0, 2, size=shape) == 1
+    near = FLOOR_SAMPLES[0] + rng.integers(-1, 2, size=shape)
+    far = FLOOR_SAMPLES[1] + rng.integers(-1, 2, size=shape)
+    strong = rng.integers(10, 16, size=shape)
+    other = rng.integers(-16, 16, size=shape)
+    first = np.where(directed, np.where(swap, far, near), first)
+    second = np.where(directed, np.where(swap, near, far), second)
+    directed_priors = np.stack([np.where(swap, other, strong),
+                                np.where(swap, strong, other),
+                                rng.integers(-2, 3, size=shape)], axis=-1)
+    priors = np.where(directed[..., None], directed_priors, priors)
+    return first, second, priors
+
+
+def floor_channel_inputs(rng, taps, sectors, length):
+    """Channel symbols, two in three of them 2 or 3 with a strong a priori
+    LLR for symbol 1. Symbol 1 and symbol 0 then differ from the sent symbol
+    in its first bit, which the second tap weighs, so both are floored."""
+    shape = (sectors, model.LANES, length)
+    symbols = rng.integers(0, 4, size=shape)
+    directed = rng.integers(0, 3, size=shape) > 0
+    symbols = np.where(directed, rng.integers(2, 4, size=shape), symbols)
+    first, second = channel_samples(rng, taps, symbols, 2.5)
+
+    truth = np.eye(4)[symbols]
+    soft = 3.0 * (truth[..., 1:] - truth[..., :1]) + 2.5 * rng.standard_normal(shape + (3,))
+    priors = np.clip(np.rint(soft), -16, 15).astype(np.int64)
+    directed_priors = np.stack([rng.integers(12, 16, size=shape),
+                                rng.integers(-4, 5, size=shape),
+                                rng.integers(-4, 5, size=shape)], axis=-1)
+    priors = np.where(directed[..., None], directed_priors, priors)
+    return first, second, priors
+
+
+def floor_segment(taps, quarter, inputs):
+    quarters = (value.reshape((-1,) + value.shape[2:]) for value in inputs)
+    share = floor_exposed(taps, *quarters).mean()
+    if share < FLOOR_SHARE:
+        raise RuntimeError(f"floored case exposes {share:.2f} of the symbols")
+    return (taps, quarter, to_beats(*inputs))
 
 
 # =============================================================================
@@ -227,6 +312,22 @@ def channel_segment(seed, taps, quarter, sectors):
     return (taps, quarter, to_beats(first, second, priors))
 
 
+# A detector reset after beat 77 of sector 9, with the input going on from
+# beat 77 as the start of a new sector
+RESUME_SECTOR  = 9
+RESUME_OFFSET  = 77
+RESUME_SECTORS = 2
+
+
+def resume_segment(segment):
+    taps, quarter, lanes = segment
+    start = RESUME_SECTOR * model.WINDOW * (quarter + 1) + RESUME_OFFSET
+    length = RESUME_SECTORS * model.WINDOW * (quarter + 1)
+    if start + length > lanes.shape[0]:
+        raise ValueError("segment too short to resume in")
+    return (taps, quarter, lanes[start:start + length])
+
+
 def build_cases():
     reset = model.RESET_TAPS
     cases = {}
@@ -243,11 +344,15 @@ def build_cases():
                                   (31, -32, 31, -32), reset]):
         first, second, priors = extreme_inputs(rng, 2, 128, index)
         extremes.append((taps, 1, to_beats(first, second, priors)))
+    rng = np.random.default_rng(111)
+    extremes.append(floor_segment(FLOOR_TAPS, 1, floor_example_inputs(rng, 2, 128)))
+    extremes.append(floor_segment(reset, 1, floor_channel_inputs(rng, reset, 2, 128)))
     cases["extremes"] = extremes
 
     cases["apply"] = [channel_segment(107, reset, 3, 3),
                       channel_segment(108, (3, 9, -6, 2), 2, 3)]
-    cases["resets"] = [channel_segment(109, reset, 1, 12)]
+    resets = channel_segment(109, reset, 1, 12)
+    cases["resets"] = [resets, resume_segment(resets)]
 
     rng = np.random.default_rng(110)
     first, second, priors = boundary_inputs(rng, reset, 4, 384)

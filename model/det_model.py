@@ -148,7 +148,9 @@ def beat_word(lane_words, lane_width):
 # Branch metrics
 # =============================================================================
 
-def branch_metrics(taps, first, second, priors):
+def channel_metrics(taps, first, second):
+    """Sum of the two saturated squared distances of every branch,
+    (..., 8, 4), without a priori term, offset or floor."""
     level = np.array(levels(taps), np.int64)
     first = np.asarray(first, np.int64)
     second = np.asarray(second, np.int64)
@@ -157,10 +159,18 @@ def branch_metrics(taps, first, second, priors):
                            DISTANCE_MAX)
     distance2 = np.minimum((second[..., None] - level) ** 2 >> DISTANCE_SHIFT,
                            DISTANCE_MAX)
+    return distance1[..., FIRST] + distance2[..., SECOND]
 
-    prior = np.concatenate([np.zeros(first.shape + (1,), np.int64),
-                            np.asarray(priors, np.int64)], axis=-1)
-    raw = prior[..., None, :] - distance1[..., FIRST] - distance2[..., SECOND]
+
+def with_zero_prior(priors):
+    priors = np.asarray(priors, np.int64)
+    return np.concatenate([np.zeros(priors.shape[:-1] + (1,), np.int64), priors],
+                          axis=-1)
+
+
+def branch_metrics(taps, first, second, priors):
+    channel = channel_metrics(taps, first, second)
+    raw = with_zero_prior(priors)[..., None, :] - channel
 
     top = raw.max(axis=(-2, -1), keepdims=True)
     return np.maximum(0, raw - top + BOUND)
@@ -227,7 +237,7 @@ def _backward(gamma, start, what, stats):
 # =============================================================================
 
 def recursions(taps, first, second, priors, stats=None):
-    """Branch metrics (count, length, 8, 4), forward metrics alpha_t and
+    """Channel metrics (count, length, 8, 4), forward metrics alpha_t and
     backward metrics beta_t+1 (count, length, 8) of independent sector
     quarters, samples and priors given as (count, length) and
     (count, length, 3)."""
@@ -251,18 +261,18 @@ def recursions(taps, first, second, priors, stats=None):
     beta = _backward(blocks.reshape(-1, WINDOW, STATES, SYMBOLS),
                      start.reshape(-1, STATES), "backward", stats)
     after = beta[:, 1:].reshape(count, length, STATES)
-    return gamma, alpha, after
+    return channel_metrics(taps, first, second), alpha, after
 
 
-def symbol_llrs(gamma, alpha, after, priors):
+def symbol_llrs(channel, alpha, after, priors):
+    """The LLR unit works on channel metrics, so no a priori term has to be
+    taken out of a floored sum. The a priori LLRs enter the hard symbol only."""
     alpha_hat = signed(alpha - alpha[..., :1], 8)
     beta_hat = signed(after - after[..., :1], 8)
-    total = alpha_hat[..., :, None] + gamma + beta_hat[..., FOLLOWING]
+    total = alpha_hat[..., :, None] - channel + beta_hat[..., FOLLOWING]
     best = total.max(axis=-2)
-    posterior = best - best[..., :1]
-    extrinsic = np.clip(posterior[..., 1:] - np.asarray(priors, np.int64),
-                        LLR_MIN, LLR_MAX)
-    hard = best.argmax(axis=-1)
+    extrinsic = np.clip(best[..., 1:] - best[..., :1], LLR_MIN, LLR_MAX)
+    hard = (best + with_zero_prior(priors)).argmax(axis=-1)
     return extrinsic, hard
 
 

@@ -39,18 +39,22 @@ def exact_quarter(taps, first, second, priors, spread):
     def value(symbol):
         return 2 * symbol[0] + symbol[1]
 
+    def prior(t, v):
+        return priors[t][v - 1] if v else 0
+
+    channels = []
     gammas = []
     for t in range(length):
-        raw = {}
+        channel = {}
         for state in states:
             for symbol in symbols:
-                prior = priors[t][value(symbol) - 1] if value(symbol) else 0
                 a, b, _ = state
                 p, q = symbol
-                raw[state, symbol] = (prior
-                                      - distance(first[t], (p,) + state)
-                                      - distance(second[t], (q, p, a, b)))
+                channel[state, symbol] = (distance(first[t], (p,) + state)
+                                          + distance(second[t], (q, p, a, b)))
+        raw = {key: prior(t, value(key[1])) - metric for key, metric in channel.items()}
         top = max(raw.values())
+        channels.append(channel)
         gammas.append({key: max(0, metric - top + 42) for key, metric in raw.items()})
 
     def note(kind, values):
@@ -95,17 +99,16 @@ def exact_quarter(taps, first, second, priors, spread):
         else:
             start = backward(end + 64, zeros, end)[end]
         beta = backward(end, start, begin)
+        # channel-only transition sums, a priori for the hard symbol only
         for t in range(begin, end):
             best = {}
             for state in states:
                 for symbol in symbols:
-                    metric = (alpha[t][state] + gammas[t][state, symbol]
+                    metric = (alpha[t][state] - channels[t][state, symbol]
                               + beta[t + 1][successor(state, symbol)])
                     best[value(symbol)] = max(best.get(value(symbol), metric), metric)
-            llr = [best[v] - best[0] for v in range(4)]
-            extrinsic.append([min(max(llr[v] - priors[t][v - 1], -32), 31)
-                              for v in (1, 2, 3)])
-            hard.append(max(range(4), key=lambda v: (best[v], -v)))
+            extrinsic.append([min(max(best[v] - best[0], -32), 31) for v in (1, 2, 3)])
+            hard.append(max(range(4), key=lambda v: (best[v] + prior(t, v), -v)))
     return extrinsic, hard
 
 
@@ -228,6 +231,59 @@ def test_exact_channel():
     _, first, second, priors = channel_inputs(11, model.RESET_TAPS, 2, 256)
     mismatches, _ = compare_with_exact(model.RESET_TAPS, first, second, priors)
     assert mismatches == 0
+
+
+# =============================================================================
+# Floored symbol zero
+# =============================================================================
+
+def floor_example(rng, count):
+    """Quarters of one window with the directed symbol at every third
+    position and random symbols between."""
+    first, second, priors = random_inputs(rng, count, 64)
+    directed = np.arange(64) % 3 == 0
+    first[:, directed] = det_cases.FLOOR_SAMPLES[0]
+    second[:, directed] = det_cases.FLOOR_SAMPLES[1]
+    priors[:, directed] = det_cases.FLOOR_PRIORS
+    return directed, first, second, priors
+
+
+def test_floor_example():
+    rng = np.random.default_rng(31)
+    directed, first, second, priors = floor_example(rng, 4)
+    taps = det_cases.FLOOR_TAPS
+    extrinsic, hard = model.detect(taps, first, second, priors)
+    for n in range(first.shape[0]):
+        exact_extrinsic, exact_hard = exact_quarter(
+            taps, first[n].tolist(), second[n].tolist(), priors[n].tolist(), {})
+        exact_extrinsic = np.array(exact_extrinsic)
+        assert np.all(exact_extrinsic[directed] == det_cases.FLOOR_LE)
+        assert np.all(np.array(exact_hard)[directed] == 3)
+        assert np.array_equal(extrinsic[n], exact_extrinsic), (
+            f"quarter {n}: Le at directed positions {extrinsic[n][directed][:4].tolist()}, "
+            f"expected {list(det_cases.FLOOR_LE)}")
+        assert np.array_equal(hard[n], exact_hard)
+
+
+@pytest.mark.parametrize("taps", [model.RESET_TAPS, (3, 9, -6, 2)])
+def test_floor_strong_priors(taps):
+    rng = np.random.default_rng(32)
+    first, second, _ = random_inputs(rng, 4, 128)
+    priors = det_cases.extreme_values(rng, "toggle", -16, 15, (4, 128, 3))
+    mismatches, _ = compare_with_exact(taps, first, second, priors)
+    assert mismatches == 0
+
+
+def test_floor_cases_exposed():
+    rng = np.random.default_rng(33)
+    for taps, inputs in [
+            (det_cases.FLOOR_TAPS, det_cases.floor_example_inputs(rng, 1, 128)),
+            (model.RESET_TAPS, det_cases.floor_channel_inputs(rng, model.RESET_TAPS, 1, 128))]:
+        first, second, priors = (value.reshape((-1,) + value.shape[2:]) for value in inputs)
+        exposed = det_cases.floor_exposed(taps, first, second, priors)
+        assert exposed.mean() >= det_cases.FLOOR_SHARE
+        mismatches, _ = compare_with_exact(taps, first, second, priors)
+        assert mismatches == 0
 
 
 # =============================================================================

@@ -6,14 +6,15 @@
 module det_bmu
   import det_pkg::*;
 (
-  input  logic                            clk,
-  input  logic [LANE_WIDTH-1:0]           lane,
-  input  logic [LEVEL_BITS-1:0]           levels,
-  output logic [BRANCHES*GAMMA_WIDTH-1:0] gamma,
-  output logic [3*PRIOR_WIDTH-1:0]        prior
+  input  logic                              clk,
+  input  logic [LANE_WIDTH-1:0]             lane,
+  input  logic [LEVEL_BITS-1:0]             levels,
+  output logic [BRANCHES*GAMMA_WIDTH-1:0]   gamma,
+  output logic [BRANCHES*CHANNEL_WIDTH-1:0] channel,
+  output logic [3*PRIOR_WIDTH-1:0]          prior
 );
 
-  localparam int TOTAL_WIDTH = DISTANCE_WIDTH + 1;
+  localparam int TOTAL_WIDTH = CHANNEL_WIDTH;
 
   // ---------------------------------------------------------------------------
   // Saturated squared distance
@@ -215,7 +216,12 @@ module det_bmu
     end
   end
 
+  // The LLR unit takes the distance sums without the a priori term and the
+  // floor. Unused in the warm-up and forward BMUs, where synthesis drops it.
   always_ff @(posedge clk) begin
+    for (int branch = 0; branch < BRANCHES; branch++) begin
+      channel[branch*CHANNEL_WIDTH +: CHANNEL_WIDTH] <= total_stage3[branch];
+    end
     prior <= prior_stage3;
   end
 

@@ -28,9 +28,10 @@ module det_engine
   output logic                      busy
 );
 
-  localparam int METRIC_BITS = STATES * METRIC_WIDTH;
-  localparam int GAMMA_BITS  = BRANCHES * GAMMA_WIDTH;
-  localparam int PRIOR_BITS  = 3 * PRIOR_WIDTH;
+  localparam int METRIC_BITS  = STATES * METRIC_WIDTH;
+  localparam int GAMMA_BITS   = BRANCHES * GAMMA_WIDTH;
+  localparam int CHANNEL_BITS = BRANCHES * CHANNEL_WIDTH;
+  localparam int PRIOR_BITS   = 3 * PRIOR_WIDTH;
 
   // Chains are stitched by the scan step
   assign scan_out = '0;
@@ -238,11 +239,12 @@ module det_engine
   logic [METRIC_BITS-1:0] warm_metric;
 
   det_bmu u_warm_bmu (
-    .clk    (warm_clock),
-    .lane   (warm_lane),
-    .levels (port_levels),
-    .gamma  (warm_gamma),
-    .prior  ()
+    .clk     (warm_clock),
+    .lane    (warm_lane),
+    .levels  (port_levels),
+    .gamma   (warm_gamma),
+    .channel (),
+    .prior   ()
   );
 
   det_acs #(
@@ -266,11 +268,12 @@ module det_engine
   logic [METRIC_BITS-1:0] alpha;
 
   det_bmu u_forward_bmu (
-    .clk    (forward_clock),
-    .lane   (forward_lane),
-    .levels (port_levels),
-    .gamma  (forward_gamma),
-    .prior  ()
+    .clk     (forward_clock),
+    .lane    (forward_lane),
+    .levels  (port_levels),
+    .gamma   (forward_gamma),
+    .channel (),
+    .prior   ()
   );
 
   det_acs #(
@@ -303,17 +306,19 @@ module det_engine
   // The last window of a quarter starts from zero, the others from the
   // warm-up result of the period before.
 
-  logic [GAMMA_BITS-1:0]  backward_gamma;
-  logic [PRIOR_BITS-1:0]  backward_prior;
-  logic [METRIC_BITS-1:0] backward_start;
-  logic [METRIC_BITS-1:0] backward_current;
+  logic [GAMMA_BITS-1:0]   backward_gamma;
+  logic [CHANNEL_BITS-1:0] backward_channel;
+  logic [PRIOR_BITS-1:0]   backward_prior;
+  logic [METRIC_BITS-1:0]  backward_start;
+  logic [METRIC_BITS-1:0]  backward_current;
 
   det_bmu u_backward_bmu (
-    .clk    (backward_clock),
-    .lane   (backward_lane),
-    .levels (port_levels),
-    .gamma  (backward_gamma),
-    .prior  (backward_prior)
+    .clk     (backward_clock),
+    .lane    (backward_lane),
+    .levels  (port_levels),
+    .gamma   (backward_gamma),
+    .channel (backward_channel),
+    .prior   (backward_prior)
   );
 
   assign backward_start = warm_metric & {METRIC_BITS{~backward_last[4]}};
@@ -331,12 +336,12 @@ module det_engine
   );
 
   det_llr u_llr (
-    .clk    (llr_clock),
-    .beta   (backward_current),
-    .gamma  (backward_gamma),
-    .prior  (backward_prior),
-    .alpha  (alpha),
-    .result (out_data)
+    .clk     (llr_clock),
+    .beta    (backward_current),
+    .channel (backward_channel),
+    .prior   (backward_prior),
+    .alpha   (alpha),
+    .result  (out_data)
   );
 
   // ---------------------------------------------------------------------------

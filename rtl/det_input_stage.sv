@@ -8,6 +8,7 @@ module det_input_stage
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            port_reset_n,
 
   // Sample port
   input  logic                            smp_valid,
@@ -41,7 +42,8 @@ module det_input_stage
   logic ready;
   logic take;
 
-  assign smp_ready = ready & rst_n;
+  // The port gate closes two cycles before rst_n resets the logic here
+  assign smp_ready = ready & port_reset_n;
   assign take      = smp_valid & smp_ready;
 
   // ---------------------------------------------------------------------------

@@ -29,14 +29,16 @@ package det_pkg;
   localparam int DISTANCE_SHIFT  = 3;
   localparam int DISTANCE_WIDTH  = 7;
   localparam int DISTANCE_MAX    = 127;
+  localparam int CHANNEL_WIDTH   = DISTANCE_WIDTH + 1;
   localparam int RAW_WIDTH       = 10;
   localparam int BRANCH_BOUND    = 42;
   localparam int GAMMA_WIDTH     = 6;
 
   // State metrics and LLRs
   localparam int METRIC_WIDTH    = 8;
-  localparam int SUM_WIDTH       = 9;
+  localparam int SUM_WIDTH       = 10;
   localparam int POSTERIOR_WIDTH = 10;
+  localparam int EXTRINSIC_WIDTH = 11;
   localparam int LLR_WIDTH       = 6;
   localparam int OUT_LANE_WIDTH  = 3 * LLR_WIDTH + 2;
 

@@ -44,6 +44,7 @@ module det_top
   // ---------------------------------------------------------------------------
 
   logic                     reset_n;
+  logic                     sample_reset_n;
   logic                     port_reset_n;
   logic                     drained;
   logic                     empty;
@@ -53,18 +54,22 @@ module det_top
   logic [QUARTER_WIDTH-1:0] quarter;
   logic [LEVEL_BITS-1:0]    levels;
 
+  // The sample port gate is stage 2 of the synchronizer and the logic reset
+  // stage 4. The LLR port gate has its own synchronizer beside the LLR pins.
   det_reset_sync u_reset_sync (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (reset_n)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (sample_reset_n),
+    .rst_logic_n (reset_n)
   );
 
   det_reset_sync u_port_reset_sync (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (port_reset_n)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (port_reset_n),
+    .rst_logic_n ()
   );
 
   det_config u_config (
@@ -109,6 +114,7 @@ module det_top
   det_input_stage u_input_stage (
     .clk          (clk),
     .rst_n        (reset_n),
+    .port_reset_n (sample_reset_n),
     .smp_valid    (smp_valid),
     .smp_ready    (smp_ready),
     .smp_data     (smp_data),
