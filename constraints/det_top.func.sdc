@@ -100,10 +100,11 @@ set_output_delay {*}$hclk_outside -min 0    [get_ports {scan_out[17]}]
 # -----------------------------------------------------------------------------
 # Detector reset
 # -----------------------------------------------------------------------------
-# rst_n is asynchronous and is synchronized inside, and its assertion passes
-# the synchronizer's clear to every flop. It gets half a period outside like
-# any other input, and its paths are bounded to two clk periods in all, half
-# the shortest reset that the interface allows.
+# rst_n is asynchronous and reaches only the first stages of the two reset
+# synchronizers and their test-mode bypass, which the mode holds off. It
+# gets half a period outside like any other input, and its paths are bounded
+# to two clk periods in all, half the shortest reset that the interface
+# allows.
 set_input_delay  {*}$clk_outside -max 588 [get_ports rst_n]
 set_input_delay  {*}$clk_outside -min 0   [get_ports rst_n]
 set_max_delay 2352 -ignore_clock_latency -from [get_ports rst_n]

@@ -257,3 +257,42 @@ proc routing_layers {} {
     set top [flow_setting FLOW_MAX_LAYER]
     set_routing_layers -signal M2-$top -clock M4-$top
 }
+
+# -----------------------------------------------------------------------------
+# Final views
+# -----------------------------------------------------------------------------
+# The database and the DEF are written before extraction, which drops the
+# router's patches. The platform has one extraction rule set, used for both
+# corners. It gives M8 and M9 no resistance, so they get the extraction
+# rules' values.
+proc write_final {output} {
+    set base [file rootname $output]
+
+    supply_connections
+    check_supplies
+    check_grid
+    check_macros
+
+    write_checkpoint $output
+    write_def $base.def.partial
+    file rename -force $base.def.partial $base.def
+
+    set physical {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+                lappend physical [$master getName]
+            }
+        }
+    }
+    write_verilog -remove_cells $physical $base.v
+
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file [flow_setting KIT_DIR]/rcx_patterns.rules
+    write_spef $base.spef
+    foreach corner [flow_setting FLOW_CORNERS] {
+        read_spef -corner $corner $base.spef
+    }
+}

@@ -161,23 +161,17 @@ ENGINE_GDS_ENV := KIT_DIR=$(KIT_DIR) \
                   STREAM_MACROS="$(ENGINE_MACROS)"
 
 $(ENGINE_DIR)/stamps/gds.hash: $(ENGINE_FINAL) FORCE | $(KIT_DONE)
-	$(call stamp,$@,$(ENGINE_FLOW) flow/det_engine/stream.py $(ENGINE_FINAL),$(ENGINE_GDS_ENV))
+	$(call stamp,$@,$(ENGINE_FLOW) flow/stream.py $(ENGINE_FINAL),$(ENGINE_GDS_ENV))
 
 $(ENGINE_GDS): $(ENGINE_DIR)/stamps/gds.hash
-	env $(ENGINE_GDS_ENV) klayout -zz -r flow/det_engine/stream.py 2>&1 | tee $(ENGINE_DIR)/logs/gds.log
+	env $(ENGINE_GDS_ENV) klayout -zz -r flow/stream.py 2>&1 | tee $(ENGINE_DIR)/logs/gds.log
 
 # A small picture of the routed engine for the README
-ENGINE_IMAGE     := $(ENGINE_DIR)/reports/det_engine.png
-ENGINE_IMAGE_ENV := KIT_DIR=$(KIT_DIR) \
-                    IMAGE_GDS=$(ENGINE_GDS) \
-                    IMAGE_OUTPUT=$(ENGINE_IMAGE) \
-                    IMAGE_WIDTH=800
+ENGINE_IMAGE := $(ENGINE_DIR)/reports/det_engine.png
 
-$(ENGINE_DIR)/stamps/image.hash: $(ENGINE_GDS) FORCE
-	$(call stamp,$@,flow/det_engine/image.py $(ENGINE_GDS),$(ENGINE_IMAGE_ENV))
-
-$(ENGINE_IMAGE): $(ENGINE_DIR)/stamps/image.hash
-	env $(ENGINE_IMAGE_ENV) klayout -zz -r flow/det_engine/image.py
+$(ENGINE_IMAGE): $(ENGINE_GDS) flow/picture.py
+	env STREAM_GDS=$(ENGINE_GDS) PICTURE=$@ PICTURE_LAYERS=$(KIT_DIR)/KLayout/asap7.lyp \
+	    klayout -zz -r flow/picture.py 2>&1 | tee $(ENGINE_DIR)/logs/picture.log
 
 # -----------------------------------------------------------------------------
 # Partition views

@@ -20,9 +20,10 @@ endif
 # Synthesis
 TOP_PERIOD_PS      := 1176
 
-# Engine views: placed (written here from the engine's placed database,
-# clocks ideal) or routed (the engine's own views, with its clock tree)
-TOP_ENGINE_STAGE   := placed
+# Engine views: routed (the engine's own views, with its clock tree and
+# extracted parasitics) or placed (written here from the engine's placed
+# database, clocks ideal), which lets the top start early
+TOP_ENGINE_STAGE   := routed
 ifeq ($(TOP_ENGINE_STAGE),routed)
 TOP_VIEWS          := $(ENGINE_VIEWS)
 TOP_VIEW_TREE      := 1
@@ -185,9 +186,13 @@ $(eval $(call top_tree_stage,detail_route,$(TOP_GLOBAL_ROUTE),$(TOP_ROUTED),flow
 $(eval $(call top_tree_stage,finish,$(TOP_ROUTED),$(TOP_FINAL),flow/det_top/finish.tcl,$(TOP_ENGINE_LIB) constraints/det_top.shift.sdc))
 
 # The final DEF is streamed with the platform's layer map. Each engine takes
-# its layout from the engine's GDS once that exists; until then, and for the
-# SRAMs, which have no layout in the platform, the cell stays empty.
-TOP_ENGINE_GDS := $(wildcard $(ENGINE_DIR)/6_final.gds)
+# its layout from the engine's GDS. With placed views the engine cell stays
+# empty, as do the SRAMs, which have no layout in the platform.
+ifeq ($(TOP_ENGINE_STAGE),routed)
+TOP_ENGINE_GDS := $(ENGINE_GDS)
+else
+TOP_ENGINE_GDS :=
+endif
 TOP_GDS_ENV    := KIT_DIR=$(KIT_DIR) \
                   STREAM_DESIGN=det_top \
                   STREAM_DEF=$(TOP_DIR)/6_final.def \
@@ -196,15 +201,15 @@ TOP_GDS_ENV    := KIT_DIR=$(KIT_DIR) \
                   STREAM_MACROS="$(TOP_MACROS)" \
                   STREAM_BLOCKS="$(TOP_ENGINE_GDS)"
 
-$(TOP_DIR)/stamps/gds.hash: $(TOP_FINAL) FORCE | $(KIT_DONE)
-	$(call stamp,$@,$(TOP_FLOW) flow/det_top/stream.py $(TOP_FINAL) $(TOP_ENGINE_LEF) $(TOP_ENGINE_GDS),$(TOP_GDS_ENV))
+$(TOP_DIR)/stamps/gds.hash: $(TOP_FINAL) $(TOP_ENGINE_GDS) FORCE | $(KIT_DONE)
+	$(call stamp,$@,$(TOP_FLOW) flow/stream.py $(TOP_FINAL) $(TOP_ENGINE_LEF) $(TOP_ENGINE_GDS),$(TOP_GDS_ENV))
 
 $(TOP_GDS): $(TOP_DIR)/stamps/gds.hash
-	env $(TOP_GDS_ENV) klayout -zz -r flow/det_top/stream.py 2>&1 | tee $(TOP_DIR)/logs/gds.log
+	env $(TOP_GDS_ENV) klayout -zz -r flow/stream.py 2>&1 | tee $(TOP_DIR)/logs/gds.log
 
-$(TOP_PICTURE): $(TOP_GDS) flow/det_top/picture.py
+$(TOP_PICTURE): $(TOP_GDS) flow/picture.py
 	env STREAM_GDS=$(TOP_GDS) PICTURE=$@ PICTURE_LAYERS=$(KIT_DIR)/KLayout/asap7.lyp \
-	    klayout -zz -r flow/det_top/picture.py 2>&1 | tee $(TOP_DIR)/logs/picture.log
+	    klayout -zz -r flow/picture.py 2>&1 | tee $(TOP_DIR)/logs/picture.log
 
 # -----------------------------------------------------------------------------
 # Checks

@@ -41,9 +41,14 @@ read_liberty $kit/lib/NLDM/fakeram7_64x28.lib
 read_liberty $kit/lib/NLDM/fakeregfile_64x64.lib
 source $kit/liberty_suppressions.tcl
 
-source $kit/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+# A routed engine brings the parasitics of its finish stage. A placed one
+# has only the placer's estimates.
+if {$::env(ENGINE_CLOCK_TREE)} {
+    read_spef [file rootname $database].spef
+} else {
+    source $kit/setRC.tcl
+    estimate_parasitics -placement
+}
 
 # -----------------------------------------------------------------------------
 # Constraints

@@ -10,8 +10,7 @@
 # enable port's net. Until scan_stitch, SI shares the D net, so that every
 # endpoint stays constrained and placement sees no extra net. The masters
 # differ in their pin count, so dbInst swapMaster refuses them and each flop
-# is rebuilt under its own name. Asynchronous-reset flops have no twin and
-# stay as they are.
+# is rebuilt under its own name. A flop left without a twin stops the stage.
 proc scan_replace {enable_port} {
     set db    [ord::get_db]
     set block [ord::get_db_block]
@@ -58,7 +57,7 @@ proc scan_replace {enable_port} {
     set left 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isSequential] && ![$master isBlock] && ![regexp {^(SDFH|ICG|DFFASRHQN)} [$master getName]]} {
+        if {[$master isSequential] && ![$master isBlock] && ![regexp {^(SDFH|ICG)} [$master getName]]} {
             utl::warn FLW 1 "scan_replace: [$inst getName] ([$master getName]) has no scan twin"
             incr left
         }

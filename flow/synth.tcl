@@ -109,8 +109,8 @@ opt -purge
 # -----------------------------------------------------------------------------
 # Mapping
 # -----------------------------------------------------------------------------
-# Flops map to DFFHQN, whose scan twins are SDFH. Asynchronous-reset flops
-# (the reset synchronizer) map to DFFASRHQN and stay off the chains.
+# Flops map to DFFHQN, whose scan twins are SDFH. The design has no
+# asynchronous reset, so every flop goes on a chain.
 dfflibmap -liberty [lindex [slow_libs L] end] {*}$dont_use_args
 opt
 

@@ -8,7 +8,7 @@ design   = "designs/det_top.json"
 patience = 4
 
 [vars]
-engine_views = "build/det_top/engine"
+engine_views = "build/det_engine/views"
 
 [files]
 synth = "build/det_top/1_synth.v"
@@ -41,8 +41,8 @@ model = ["macros/fakeram7_64x28.v"]
 name  = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.v"]
 
-# The engine's views are written from its placed database until it is
-# routed, so timing through them is an estimate.
+# The engine's views are written from its routed database with the
+# parasitics of its finish stage, one corner a session.
 [[macro]]
 name = "det_engine"
 lef  = "$engine_views/det_engine.lef"
@@ -80,7 +80,7 @@ reason = "no register has a field at read-data bits 23 and 31, and the ID value 
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "detector reset, asserted asynchronously and released through the two-stage reset synchronizers"
+reason = "detector reset, asynchronous at the pin, asserted and released through the two-stage reset synchronizers u_reset_sync and u_port_reset_sync, whose flops have no reset of their own"
 
 [[crossing]]
 scheme = "synchroniser"

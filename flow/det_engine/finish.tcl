@@ -9,44 +9,11 @@ load_engine [flow_setting FLOW_INPUT]
 routing_layers
 
 set output [flow_setting FLOW_OUTPUT]
-set base   [file rootname $output]
 
 # -----------------------------------------------------------------------------
-# Supplies
+# Final database, DEF, netlist and parasitics
 # -----------------------------------------------------------------------------
-supply_connections
-check_supplies
-check_grid
-check_macros
-
-# -----------------------------------------------------------------------------
-# Final views
-# -----------------------------------------------------------------------------
-# The database and the DEF are written before extraction, which drops the
-# router's patches.
-write_checkpoint $output
-write_def $base.def.partial
-file rename -force $base.def.partial $base.def
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
-            lappend physical [$master getName]
-        }
-    }
-}
-write_verilog -remove_cells $physical $base.v
-
-# -----------------------------------------------------------------------------
-# Parasitics
-# -----------------------------------------------------------------------------
-# The platform has one extraction rule set, used for both corners.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file [flow_setting KIT_DIR]/rcx_patterns.rules
-write_spef $base.spef
-foreach corner [flow_setting FLOW_CORNERS] {
-    read_spef -corner $corner $base.spef
-}
+write_final $output
 
 # -----------------------------------------------------------------------------
 # Scan chains

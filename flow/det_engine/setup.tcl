@@ -49,11 +49,17 @@ proc load_engine {path} {
 # the SDC is read with the tree marked as built. The flow times functional
 # and scan paths in one session: scan_en is released here, so that shift
 # paths get hold repair, and each sign-off mode holds it again.
+#
+# scan_en is constant in both sign-off modes (0 in func, 1 in shift), so the
+# path from the port to the SE pins is timed in neither. Released here, its
+# 400 ps budget at 1.176 ns made it the worst setup path of the engine, so
+# the flow leaves its setup out and repairs only its hold and slew.
 proc read_engine_constraints {} {
     estimate_parasitics -placement
     set ::clock_tree_built 1
     read_constraints
     unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # -----------------------------------------------------------------------------

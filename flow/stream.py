@@ -1,6 +1,6 @@
 # =============================================================================
 # stream.py
-# Top-level GDS from the final DEF and the engine's GDS
+# GDS from a final DEF and its blocks' GDS
 # =============================================================================
 
 import glob
