@@ -79,8 +79,8 @@ testbench (``+test=NAME``).
      - The logic reset is ORed into every clock-gate enable, and the
        reset lasts at least four ``clk`` cycles (specification, Resets).
      - ``reset_detector`` (a detector reset while the output logic is gated);
-       the four-state simulation after reset is a sign-off script that is
-       not written yet
+       the four-state simulation (``make checks-xcheck``), which found no
+       control output or state unknown after the power-up reset
    * - R6
      - One engine carries 16 mW of macro power in about 6,800 um2 of core.
        Scaling the kit's measured case gives about 4.0% of static drop at the

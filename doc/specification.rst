@@ -913,6 +913,11 @@ Utilization outside macros     54.0%
 Routing layers                 M1 to M6
 =============================  ======================================
 
+The outline is kept as derived from that first synthesis. The channel-only
+LLR sums of review finding R10 added 985 cells and 523 flops, so the engine
+synthesized to 34,846 cells with 3,926 flops in run E5 and was placed at
+56.8% utilization outside the macros.
+
 Macros and pins
 ---------------
 
