@@ -14,14 +14,15 @@ ci-model:
 	$(PYTHON) -m pytest -q model
 
 # -----------------------------------------------------------------------------
-# Function: lock, design, testbench and mutants at both levels
+# Function: lock, design, testbench, coverage and mutants at both levels
 # -----------------------------------------------------------------------------
+# Coverage joined at the RTL freeze.
 .PHONY: ci-function-top ci-function-engine
 ci-function-top:
-	$(SIGNOFF) run signoff/det_top.toml --only lock,design,bench,mutants -j $(CI_THREADS) --out $(CI_DIR)/det_top.function
+	$(SIGNOFF) run signoff/det_top.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_DIR)/det_top.function
 
 ci-function-engine:
-	$(SIGNOFF) run signoff/det_engine.toml --only lock,design,bench,mutants -j $(CI_THREADS) --out $(CI_DIR)/det_engine.function
+	$(SIGNOFF) run signoff/det_engine.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_DIR)/det_engine.function
 
 # -----------------------------------------------------------------------------
 # Constraints of the top on its synthesized netlist

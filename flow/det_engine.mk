@@ -149,7 +149,7 @@ $(eval $(call engine_tree_stage,cts,$(ENGINE_PLACED),$(ENGINE_CTS),flow/det_engi
 $(eval $(call engine_tree_stage,repair_post_cts,$(ENGINE_CTS),$(ENGINE_CTS_REPAIRED),flow/det_engine/repair_post_cts.tcl,,$(ENGINE_REPAIR_ENV)))
 $(eval $(call engine_tree_stage,global_route,$(ENGINE_CTS_REPAIRED),$(ENGINE_GLOBAL_ROUTE),flow/det_engine/global_route.tcl,,$(ENGINE_GRT_ENV)))
 $(eval $(call engine_tree_stage,detail_route,$(ENGINE_GLOBAL_ROUTE),$(ENGINE_ROUTED),flow/det_engine/detail_route.tcl,,$(ENGINE_DRT_ENV)))
-$(eval $(call engine_tree_stage,finish,$(ENGINE_ROUTED),$(ENGINE_FINAL),flow/det_engine/finish.tcl,,))
+$(eval $(call engine_tree_stage,finish,$(ENGINE_ROUTED),$(ENGINE_FINAL),flow/det_engine/finish.tcl,flow/scan_trace.tcl,))
 
 # The DEF that finish writes beside the database is streamed with the
 # platform's layer map, each cell kept as an instance of the kit's layout.
@@ -229,7 +229,7 @@ det_engine-gds:       $(ENGINE_GDS) $(ENGINE_IMAGE)
 det_engine-views:     $(ENGINE_VIEW_FILES)
 
 det_engine-signoff: $(ENGINE_GDS)
-	$(SIGNOFF) run signoff/det_engine.toml --out $(BUILD)/signoff/det_engine.full -j $(ENGINE_THREADS)
+	$(SIGNOFF) run signoff/det_engine.toml --out $(BUILD)/signoff/det_engine -j $(ENGINE_THREADS)
 
 det_engine-check: $(ENGINE_PLACED)
 	$(call engine_check,$(ENGINE_PLACED),$(ENGINE_DIR)/logs/check_floorplan.log)

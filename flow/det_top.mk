@@ -8,7 +8,7 @@ TOP_DESIGN  := designs/det_top.json
 TOP_RTL     := $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN))
 TOP_SDC     := constraints/det_top.func.sdc
 TOP_MACROS  := fakeram7_64x21
-TOP_THREADS := 4
+TOP_THREADS := 8
 
 ifeq ($(TOP_RTL),)
 $(error $(TOP_DESIGN) lists no RTL files)
@@ -162,7 +162,7 @@ TOP_TREE_ENV := $(filter-out FLOW_CORNERS=%,$(TOP_ENV)) \
                 TOP_ROUTE_ITERS=$(TOP_ROUTE_ITERS) \
                 TOP_FILL_CELLS="$(TOP_FILL_CELLS)"
 
-TOP_TREE_FLOW := $(TOP_FLOW) flow/det_top/post_tree.tcl
+TOP_TREE_FLOW := $(TOP_FLOW) flow/det_top/post_tree.tcl flow/scan_trace.tcl
 
 # $(call top_tree_stage,NAME,INPUT,OUTPUT,SCRIPT,EXTRA INPUTS)
 define top_tree_stage
