@@ -11,6 +11,54 @@ routing_layers
 set output [flow_setting FLOW_OUTPUT]
 
 # -----------------------------------------------------------------------------
+# Scan output ties
+# -----------------------------------------------------------------------------
+# The RTL drives scan_out low through a buffer, and the stitch moved each port
+# onto its chain's last net. The buffer still drives a net of the port's name
+# with no load, which the netlist writes as a second driver of the port. The
+# buffer and its tie cell go, and the fill closes their sites.
+set block [ord::get_db_block]
+set removed 0
+foreach term [$block getBTerms] {
+    set port [$term getName]
+    if {![string match scan_out* $port]} continue
+    set old [$block findNet $port]
+    if {$old eq "NULL" || $old eq [$term getNet]} continue
+    if {[llength [$old getITerms]] != 1 || [llength [$old getBTerms]]} {
+        error "finish: a net named $port is not a lone buffer's output"
+    }
+    set buffer [[lindex [$old getITerms] 0] getInst]
+    set tied   [[$buffer findITerm A] getNet]
+    if {![string match BUF* [[$buffer getMaster] getName]] || [llength [$tied getITerms]] != 2} {
+        error "finish: $port has a second driver that is not a tied buffer"
+    }
+    foreach iterm [$tied getITerms] {
+        set inst [$iterm getInst]
+        if {$inst ne $buffer && ![regexp {^TIE(HI|LO)} [[$inst getMaster] getName]]} {
+            error "finish: the buffer on $port is not driven by a tie cell"
+        }
+        if {$inst ne $buffer} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $old
+    odb::dbNet_destroy $tied
+    incr removed
+}
+if {$removed} {
+    set fill_cells {}
+    foreach cell [flow_setting ENGINE_FILL_CELLS] {
+        foreach flavor {L R SL} {
+            lappend fill_cells [regsub {_[A-Z]+$} $cell _$flavor]
+        }
+    }
+    filler_placement $fill_cells
+    check_placement -verbose
+    utl::info FLW 51 "finish: $removed tied scan output buffers removed"
+}
+
+# -----------------------------------------------------------------------------
 # Final database, DEF, netlist and parasitics
 # -----------------------------------------------------------------------------
 write_final $output
