@@ -84,7 +84,63 @@ Global routing              -13.2 ps   -239 ps    no overflow, 220,564
 ==========================  =========  =========  =====================
 
 The first pass of detailed routing completed with 11,079 violations and no
-DRT-0255 error, so every SRAM pin was reached. The later passes were still
-running when this record was written, so the engine has no routed database,
-GDS or sign-off run yet, and its setup miss at global routing has not been
-repaired.
+DRT-0255 error, so every SRAM pin was reached. The run was repeated in this
+form (commit 02b9d9f) and stopped by hand in its third pass (11,079, 1,827,
+1,237 violations), once the RTL had changed under it (run E5).
+
+The whole setup miss at global routing lay on paths from the ``scan_en``
+port to SE pins, with the 400 ps input budget of the port. The scan enable
+is constant in both sign-off modes (0 in ``func``, 1 in ``shift``), so no
+sign-off mode times that path. The flow now leaves the setup of ``scan_en``
+out and repairs only its hold and slew.
+
+Run E5
+======
+
+Run E5 is the first engine to reach a routed database, a GDS and a whole
+``signoff`` run. Its RTL has the channel-only LLR sums of review finding R10
+and its flow the ``scan_en`` change above (commits d5d0472 to f727bcf). The
+stage figures below come from the stage reports. Slack is in picoseconds,
+from the tree on the worst of the slow and fast corners, and at the final
+stage on parasitics extracted by the flow.
+
+.. code-block:: text
+
+   stage              setup WNS  setup TNS  hold WNS   cells  util%  run s
+   1_synth                                              34846
+   4_placed               +84.1        0.0       n/a   34489   56.8     68
+   5_1_cts               -177.1   -40876.0       n/a   35282   58.6    111
+   5_2_cts_repair         +65.6        0.0      +9.0   36217   59.4    150
+   6_1_global_route       +30.3        0.0     +10.0   36237   59.4    173
+   6_2_detail_route                                                    4399
+   6_final                +49.4        0.0      +5.6
+
+Global routing ended with no overflow and 227,579 um of wire. Detailed
+routing took seven passes to a clean database, with 10,892, 1,801, 1,177,
+45, 2, 2 and 0 violations, in 73 minutes on six threads, and left 172,323
+um of wire. The tree's mean latency at the registers is 226 ps at SS and
+134 ps at FF.
+
+The finish stage first stopped on the scan trace. A flop's output net
+carried a functional repair buffer ahead of the chain's own, and the trace
+followed the first buffer that it met. Both levels now share a breadth-first
+trace, which found 981, 982, 981 and 982 flops on the four chains, 3,926 in
+all.
+
+The first ``signoff`` run on this database failed one check besides IR
+drop. The structure check found two drivers on each ``scan_out``: the
+RTL's tie buffer still drove a net of the port's name. The finish stage now
+removes those four buffers and their tie cells on the routed database and
+fills their sites, and the engine's views were written again.
+
+.. code-block:: text
+
+   FAIL  structure    5 of 6 items passed, 85 s
+           fail drivers: 4 nets with drivers that can fight not listed under
+           [[allow]] what = "drivers": scan_out[0], scan_out[1], scan_out[2],
+           scan_out[3]
+   FAIL  ir           0 of 2 items passed, 1366 s
+           fail drop/VDD: 1.1456 % (at most 0.5), 8.02 mV at
+           u_banks.g_bank[2].u_bank.u_macro (8.395, 52.56)
+           fail drop/VSS: 1.1199 % (at most 0.5), 7.84 mV at
+           u_banks.g_bank[1].u_bank.u_macro (8.395, 45.6)
