@@ -8,7 +8,7 @@ ENGINE_DESIGN  := designs/det_engine.json
 ENGINE_RTL     := $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ENGINE_DESIGN))
 ENGINE_SDC     := constraints/det_engine.func.sdc
 ENGINE_MACROS  := fakeram7_64x28 fakeregfile_64x64
-ENGINE_THREADS := 6
+ENGINE_THREADS := 8
 
 ifeq ($(ENGINE_RTL),)
 $(error $(ENGINE_DESIGN) lists no RTL files)

@@ -45,6 +45,8 @@ TOP_GROUP_SPAN     := 80
 TOP_CLOCK_WIRE     := 60
 TOP_BALANCE_STEP   := 12
 TOP_HOLD_MARGIN    := 25
+# Extraction read slews up to 12% above the global-route estimate (run T4)
+TOP_SLEW_MARGIN    := 15
 
 # Routing
 TOP_ROUTE_ADJUST   := 0.25
@@ -158,6 +160,7 @@ TOP_TREE_ENV := $(filter-out FLOW_CORNERS=%,$(TOP_ENV)) \
                 TOP_CLOCK_WIRE=$(TOP_CLOCK_WIRE) \
                 TOP_BALANCE_STEP=$(TOP_BALANCE_STEP) \
                 TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+                TOP_SLEW_MARGIN=$(TOP_SLEW_MARGIN) \
                 TOP_ROUTE_ADJUST=$(TOP_ROUTE_ADJUST) \
                 TOP_ROUTE_ITERS=$(TOP_ROUTE_ITERS) \
                 TOP_FILL_CELLS="$(TOP_FILL_CELLS)"

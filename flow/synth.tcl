@@ -98,6 +98,12 @@ setattr -set keep 1 t:ICG*
 # -----------------------------------------------------------------------------
 # Generic synthesis
 # -----------------------------------------------------------------------------
+# Register arrays become one flop per word before synth's memory pass can
+# widen them. Widened arrays were named by row, so sign-off's RTL match paired
+# the wrong words (run E5).
+memory_collect
+memory_map
+
 # No full-adder map: adders keep yosys's Kogge-Stone carry network and ABC
 # maps them with the surrounding logic, which is faster at the slow corner.
 synth -top $top -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v

@@ -290,6 +290,7 @@ module det_engine
 
   det_metric_store u_store (
     .clk           (clk),
+    .rst_n         (port_reset_n),
     .write_enable  (forward_valid[4]),
     .write_bank    (forward_bank[4]),
     .write_address (forward_address),
@@ -348,9 +349,19 @@ module det_engine
   // Checks
   // ---------------------------------------------------------------------------
 
+  // Checks start at the first logic reset, because the reset synchronizer
+  // and the flops behind it power up at random
+  logic checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!port_reset_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   // The store is never read at the word written in the same cycle
   always_ff @(posedge clk) begin
-    if (port_reset_n) begin
+    if (port_reset_n && checking) begin
       assert (!(forward_valid[4] && backward_valid[4] && forward_bank[4] == backward_bank[4] && forward_address == backward_address));
     end
   end

@@ -227,9 +227,19 @@ module det_input_stage
   // Checks
   // ---------------------------------------------------------------------------
 
+  // Checks start at the first logic reset, because the reset synchronizer
+  // and the flops behind it power up at random
+  logic checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   // The first beat of a sector never waits in the skid register
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checking) begin
       assert (!(take && beat_first && !port_allowed));
     end
   end

@@ -7,6 +7,7 @@ module det_metric_store
   import det_pkg::*;
 (
   input  logic                           clk,
+  input  logic                           rst_n,
   input  logic                           write_enable,
   input  logic                           write_bank,
   input  logic [POSITION_WIDTH-1:0]      write_address,
@@ -29,6 +30,7 @@ module det_metric_store
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     det_regfile_64x64 u_regfile (
       .clk           (clk),
+      .rst_n         (rst_n),
       .write_enable  (write_enable && write_bank == 1'(bank)),
       .write_address (write_address),
       .write_data    (write_data),

@@ -174,9 +174,19 @@ module det_output_stage
   // Checks
   // ---------------------------------------------------------------------------
 
+  // Checks start at the first logic reset, because the reset synchronizer
+  // and the flops behind it power up at random
+  logic checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   // The room rule keeps the FIFO from overflowing
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checking) begin
       assert (!(push && !pop && count == COUNT_WIDTH'(FIFO_DEPTH)));
     end
   end

@@ -109,6 +109,16 @@ module det_reorder
     arrive_select <= read_select;
   end
 
+  // Checks start at the first logic reset, because the reset synchronizer
+  // and the flops behind it power up at random
+  logic checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Banks
   // ---------------------------------------------------------------------------
@@ -136,7 +146,7 @@ module det_reorder
 
       // The drain never reads a bank in a cycle that the engine writes it
       always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && checking) begin
           assert (!(write_select && read_here));
         end
       end

@@ -68,9 +68,13 @@ add_pdn_connect -grid engine -layers {M6 M7} -cut_pitch 0.078
 # -----------------------------------------------------------------------------
 # Reorder banks
 # -----------------------------------------------------------------------------
-# The banks' supply pins run across them on M4, under the core's M5 straps.
+# The banks' supply pins run across them on M4. The core's M5 straps every
+# 5.4 um left 3.15% of static drop at a bank (run T4), so each bank gets its
+# own M5 straps every 0.72 um, joined to the core's M6 straps above.
 define_pdn_grid -name bank -macro -cells fakeram7_64x21 -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid bank -layer M5 -width 0.216 -spacing 0.072 -pitch 0.72 -offset 0.30
 add_pdn_connect -grid bank -layers {M4 M5}
+add_pdn_connect -grid bank -layers {M5 M6}
 
 pdngen
 
