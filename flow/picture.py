@@ -12,9 +12,9 @@ gds = os.environ["STREAM_GDS"]
 picture = os.environ["PICTURE"]
 layer_properties = os.environ["PICTURE_LAYERS"]
 
-# About 800 pixels tall at the die's aspect ratio, every level of the
-# hierarchy drawn
-height = 800
+# About 800 pixels tall at the die's aspect ratio unless PICTURE_HEIGHT says
+# otherwise, every level of the hierarchy drawn
+height = int(os.environ.get("PICTURE_HEIGHT", "800"))
 
 view = pya.LayoutView()
 view.load_layout(gds, True)

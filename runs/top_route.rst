@@ -81,3 +81,96 @@ constraint that holds ``rst_n`` released, the unlisted crossing bit and the
 constant read-data bits are in the scripts and configuration, and the top is
 being taken through the flow again. DRC, LVS and the levels check wait for
 the routed engine's GDS.
+
+Run T3
+======
+
+Run T3 took the top with the RTL of commit d5d0472 through the clock trees
+and detailed routing on views of the placed engine of run E5, to see the
+top-level timing before the routed engine existed. It placed with +10.5 ps,
+held +6.5 ps of setup and +23.5 ps of hold after the trees, +7.8 and +23.6
+ps at global routing with no overflow, and routed clean in 76 minutes on four
+threads beside the engine's routing. It was stopped there, because every
+top-level stage depends on the engine's views and is run again on the routed
+ones (run T4).
+
+Run T4
+======
+
+Run T4 is the top on the routed engine of run E5 (commits d5d0472 to
+20612f2), on eight threads. The stage summaries read as follows, slack as
+setup and hold in ps at the slow and fast corners, from the flow's own
+extraction at the final stage.
+
+.. code-block:: text
+
+   4_placed           setup WNS -3.5 ps   TNS -35.9 ps   10,811 cells and 7,793 taps
+   5_cts              slow 11.4/27.4   fast 204.9/14.5
+   6_1_global_route   slow 11.7/25.0   fast 203.1/25.0   overflow 0
+   6_2_detail_route   DRC 0   run time 2243 s   violations 3642, 364, 158, 8, 0
+   6_final            slow 54.4/14.8   fast 240.0/9.9
+
+The placed slack is within the -60 ps that placement may leave, and the
+trees recover it. The ``clk`` tree balances the engine pins, the reorder
+banks and the top's registers, as the latency report below shows (rising
+edge, ps). The engine rows add the engine's own insertion delay from its
+view.
+
+.. code-block:: text
+
+   corner clock  group                       pins      min      max     mean     skew
+   slow   clk    det_engine pins                4    390.4    419.6    405.4     29.2
+   slow   clk    fakeram7_64x21 pins            8    363.0    411.5    392.3     48.5
+   slow   clk    registers, all              2128    370.6    428.2    401.5     57.5
+   slow   hclk   registers, all               136     96.8    105.2    101.0      8.5
+   fast   clk    registers, all              2128    218.5    268.5    242.4     49.9
+
+Both top chains end on ordinary flops: chain 16 holds 2,128 ``clk`` flops
+and chain 17 holds 136 ``hclk`` flops.
+
+``signoff run signoff/det_top.toml`` on this database ended as listed below.
+Rows of the pending list that had been settled by the run were reported as
+stale and have been removed.
+
+=========================================  ==========================================
+Check                                      Result
+=========================================  ==========================================
+lock, design, bench, coverage, mutants     pass (lines and branches 100%, mutants
+                                           96.7%, control 85%)
+size, equiv, rtl, structure, crossings     pass
+placement, macros, grid, routing, drc,     pass (0 router violations, 0 DRC, LVS
+lvs, power                                 traced to the pins, 262 mW)
+corners, parasitics, slack, clocks, sdc,   pass (setup +56.2 ps at SS, hold +9.9 ps
+constrained, exceptions, goals             at FF, skew 57.5 ps, port skew 30.9 ps)
+gatesim                                    fail from random start states, as the
+                                           engine's (run E5)
+electrical                                 fail, 6 pins up to 0.357 ns at SS and 15
+                                           scan-enable pins up to 0.324 ns at FF
+                                           against 0.32 ns
+ir                                         fail, 3.15% on VDD and 2.83% on VSS at a
+                                           reorder bank against 2.5%
+levels                                     fail, the engine's run says FAIL
+record                                     error, no row in runs/signoff.csv
+=========================================  ==========================================
+
+.. code-block:: text
+
+   FAIL  ir           0 of 3 items passed, 775 s
+           fail drop/VDD: 3.148 % (at most 2.5), 22 mV at
+           u_reorder.g_lane[3].g_bank[0].u_bank.u_macro (132.355, 274.368)
+   FAIL  electrical   9 of 14 items passed, 78 s
+           fail slew/func/SS: 6 pins over; worst _12074_/B 0.3573 ns
+           (at most 0.32), _12075_/A2 0.3572 ns (at most 0.32)
+
+The reorder banks had no straps of their own and hung from the core's M5
+straps every 5.4 um. OpenROAD's analyzer, which gives 3.04% for that grid
+with the feed points at the M9 pins, gives 1.58% once each bank has M5
+straps every 0.72 um joined to the M6 straps above. The slews over the
+limit were met by the global-route estimate and rose by up to 12% with
+extraction, and hold repair had loaded the scan-enable tree after the last
+design-rule repair. The top now repairs slew with a 15% margin, also after
+hold repair. An ECO of the routed database with the same repair was tried
+on a copy of T4: its incremental routing began with 162,550 violations in
+the first pass and was stopped, so the fix goes into global routing
+instead. Both changes are in commit 21d4745 and wait for the engine of
+run E7.
