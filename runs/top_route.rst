@@ -174,3 +174,21 @@ on a copy of T4: its incremental routing began with 162,550 violations in
 the first pass and was stopped, so the fix goes into global routing
 instead. Both changes are in commit 21d4745 and wait for the engine of
 run E7.
+
+Flat timing
+===========
+
+``make CHECKS_SOURCE=final checks-flat`` timed the top's and the four
+engines' sign-off netlists together, each with its own extracted
+parasitics, in both modes at both corners. Every run passed, as listed
+below. The worst hold path at FF lies inside engine 3, from
+``u_forward_bmu.prior_stage2[6]`` to ``port_levels[116]``, and reads 3.6 ps
+less than the engine's own worst hold (+5.6 ps). Its cause was not
+examined.
+
+.. code-block:: text
+
+   PASS flat func  slow  setup WNS 0.049 ns  TNS 0.000 ns  hold WNS 0.015 ns  TNS 0.000 ns  (extracted)
+   PASS flat func  fast  setup WNS 0.246 ns  TNS 0.000 ns  hold WNS 0.002 ns  TNS 0.000 ns  (extracted)
+   PASS flat shift slow  setup WNS 4.351 ns  TNS 0.000 ns  hold WNS 0.015 ns  TNS 0.000 ns  (extracted)
+   PASS flat shift fast  setup WNS 4.571 ns  TNS 0.000 ns  hold WNS 0.007 ns  TNS 0.000 ns  (extracted)
