@@ -192,3 +192,20 @@ examined.
    PASS flat func  fast  setup WNS 0.246 ns  TNS 0.000 ns  hold WNS 0.002 ns  TNS 0.000 ns  (extracted)
    PASS flat shift slow  setup WNS 4.351 ns  TNS 0.000 ns  hold WNS 0.015 ns  TNS 0.000 ns  (extracted)
    PASS flat shift fast  setup WNS 4.571 ns  TNS 0.000 ns  hold WNS 0.007 ns  TNS 0.000 ns  (extracted)
+
+Own checks on the routed levels
+===============================
+
+``make CHECKS_SOURCE=final checks-scan-engine checks-scan-top
+checks-keepout checks-xcheck`` ran on the final databases of E5 and T4 and
+printed the lines below.
+
+.. code-block:: text
+
+   SCAN PASS det_engine: 4 chains
+   PASS chain 16 scan_in[16] to scan_out[16] on clk   length 2128  out after 2128 cycles
+   PASS chain 17 scan_in[17] to scan_out[17] on hclk  length  136  out after  136 cycles
+   SCAN PASS det_top: 18 chains
+   PASS keepout_pins: 0 of 327 signal ports inside the keep-out (x from 127.44 um, y from 295.92 um)
+   PASS keepout_wires: 14571 routed signal nets, 236760 shapes, 0 inside the keep-out
+   XCHECK PASS: no control output or state unknown from the end of reset through 6 sectors
