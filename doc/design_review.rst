@@ -90,7 +90,9 @@ testbench (``+test=NAME``).
        each bump feeds over its pad footprint at a pitch chosen from the
        power density.
      - ``signoff`` ir at both levels with the bump positions as power
-       sources; not run yet, because no level is routed
+       sources. Runs E5 and T4 missed the shares at the SRAMs (1.15% in the
+       engine, 3.15% at the top), and the denser macro grids that followed
+       are in the pending list until their runs finish
    * - R7
      - ``rst_n`` falls between edges while ``smp_valid`` is 1, and a
        registered ``smp_ready`` with a synchronous reset is still 1 at the
