@@ -168,8 +168,14 @@ for run E5.
 Detailed routing took seven passes (11,641, 1,602, 1,226, 36, 3, 3 and 0
 violations) and 51 minutes, and left 173,124 um of wire. The sign-off run
 passed every check that had failed in run E5. The rows of the pending list
-for them were reported as settled, and the run was repeated with
-``--record`` to write the engine's row of ``runs/signoff.csv``.
+for them were reported as settled and were removed. The run was then
+repeated with ``--record``, which wrote the engine's row of
+``runs/signoff.csv`` and ended as below.
+
+.. code-block:: text
+
+   SIGNOFF PASS det_engine: 27 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults, record
 
 =================================  ==============  ==============
 Figure                             E5              E7
