@@ -195,3 +195,10 @@ Power (mW)                         56.2            56.3
    FAIL  ir           2 of 3 items passed, 932 s
            fail pending/*: nothing fails under the pending row det_engine:ir:*: remove the row
    drop/VDD 0.28029 % (at most 0.5), 1.96 mV at u_banks.g_bank[1].u_bank.u_macro (8.395, 45.984)
+
+The drc check of this run ran the deck on 36 of the engine's 110 windows.
+The top's run T5 then found 3,633 markers of rule M4.W.3 inside the
+engines at the sample banks, where this run's grid joins the banks' M4
+rails to M5 straps 0.216 um wide (``runs/top_route.rst``, run T5). The
+engine's pass does not cover those windows, and the miss stands in
+``signoff/pending`` under the top.

@@ -14,3 +14,19 @@ det_engine,setup_slack_ns,0.050666
 det_engine,synth_cells,35024
 det_engine,timed_endpoints,16364
 det_engine,wire_length_um,173122
+det_top,bench_cycles,8613
+det_top,bench_latency_max_cycles,269
+det_top,bench_throughput_bits_per_cycle,8
+det_top,cell_area_um2,1961.64
+det_top,core_area_um2,69411.9
+det_top,die_area_um2,70710.1
+det_top,excepted_endpoints,632
+det_top,exceptions,15
+det_top,hold_slack_ns,0.013614
+det_top,max_delays_ns,13.528
+det_top,period_ns,1.176
+det_top,power_mw,262.804
+det_top,setup_slack_ns,0.027052
+det_top,synth_cells,9390
+det_top,timed_endpoints,11070
+det_top,wire_length_um,153523

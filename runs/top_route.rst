@@ -209,3 +209,74 @@ printed the lines below.
    PASS keepout_pins: 0 of 327 signal ports inside the keep-out (x from 127.44 um, y from 295.92 um)
    PASS keepout_wires: 14571 routed signal nets, 236760 shapes, 0 inside the keep-out
    XCHECK PASS: no control output or state unknown from the end of reset through 6 sectors
+
+Run T5
+======
+
+Run T5 is the top on the signed-off engine of run E7, with the fixes of
+commit 21d4745: each reorder bank has M5 straps every 0.72 um joined to
+M6, and slew is repaired with a 15% margin, also after hold repair. The
+stage summaries read as follows.
+
+.. code-block:: text
+
+   4_placed           setup WNS +7.2 ps   10,345 cells and 7,793 taps
+   5_cts              slow -12.5/26.3   fast 193.4/11.9
+   6_1_global_route   slow -20.1/25.1   fast 180.7/25.0   overflow 0
+   6_2_detail_route   DRC 0   run time 2353 s   violations 4067, 354, 217, 1, 0
+   6_final            slow 21.5/15.9   fast 216.4/13.6
+
+The later slew repair costs setup after the trees (-12.5 ps against +11.4
+ps in T4), which routing recovers. The latency report of the final stage
+is below (rising edge, ps).
+
+.. code-block:: text
+
+   corner clock  group                       pins      min      max     mean     skew
+   slow   clk    det_engine pins                4    400.1    424.6    411.8     24.5
+   slow   clk    fakeram7_64x21 pins            8    364.0    386.0    377.6     21.9
+   slow   clk    registers, all              2124    372.3    419.3    404.8     46.9
+   slow   hclk   registers, all               136     96.5    106.8    100.7     10.3
+   fast   clk    registers, all              2124    215.6    268.3    245.3     52.7
+
+``signoff run signoff/det_top.toml --record`` on this database, with the
+engine's run E7 passing, ended as below. The record wrote the top's row of
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF FAIL det_top (not signed off): 27 passed; failed: drc, electrical;
+   not applicable: frozen, antenna, rebuilt, faults, record
+   FAIL  drc          3 of 4 items passed, 1356 s
+           fail rule/M4.W.3: 3633 of 'M4 vertical width may not be an even
+           integer multiple of its minimum width' at (19.49, 56.81) in det_top
+   FAIL  electrical   9 of 13 items passed, 67 s
+           fail slew/func/SS: 4 pins over; worst _08810_/A1 0.3753 ns (at most 0.32)
+
+Gate-level runs from random start states (24 of 24), the RTL match, IR
+drop (1.79% on VDD and 1.90% on VSS against 2.5%), levels, LVS, power
+(263 mW) and timing (setup +27.1 ps at SS, hold +13.6 ps at FF) passed.
+The four misses of run T4 are settled.
+
+Two misses are new. The slews over the limit all lie on one net,
+``out_position[18]``, which engine 3's output buffer drives unbuffered
+across about 160 um to two gates in the east column, while the engine's
+port budget assumes a 5 fF load. The DRC markers lie inside the engines at
+the sample banks, where the grid of commit 21d4745 joins the banks' M4
+rails to M5 straps 0.216 um wide. The engine's own run E7 checked 36 of its
+110 DRC windows and did not meet them, so its ``SIGNOFF PASS`` does not
+cover that grid. Both misses stand in ``signoff/pending``.
+
+Flat timing and the own checks ran on the sign-off netlists and
+parasitics of E7 and T5, and all passed.
+
+.. code-block:: text
+
+   PASS flat func  slow  setup WNS 0.030 ns  TNS 0.000 ns  hold WNS 0.017 ns  TNS 0.000 ns  (extracted)
+   PASS flat func  fast  setup WNS 0.222 ns  TNS 0.000 ns  hold WNS 0.008 ns  TNS 0.000 ns  (extracted)
+   PASS flat shift slow  setup WNS 4.353 ns  TNS 0.000 ns  hold WNS 0.015 ns  TNS 0.000 ns  (extracted)
+   PASS flat shift fast  setup WNS 4.557 ns  TNS 0.000 ns  hold WNS 0.008 ns  TNS 0.000 ns  (extracted)
+   SCAN PASS det_top: 18 chains
+   PASS keepout_pins: 0 of 327 signal ports inside the keep-out
+   PASS keepout_wires: 14063 routed signal nets, 242997 shapes, 0 inside the keep-out
+   XCHECK PASS: no control output or state unknown from the end of reset through 6 sectors
