@@ -72,8 +72,8 @@ set_output_delay {*}$clk_outside -max 5000 [get_ports {llr_valid llr_data[*]}]
 set_output_delay {*}$clk_outside -min 0    [get_ports {llr_valid llr_data[*]}]
 
 # Scan chains 0 to 16
-set clk_scan_in  [get_ports {scan_in[16:0]}]
-set clk_scan_out [get_ports {scan_out[16:0]}]
+set clk_scan_in  [get_ports {scan_in[18:0]}]
+set clk_scan_out [get_ports {scan_out[18:0]}]
 set_input_delay  {*}$clk_outside -max 5000 $clk_scan_in
 set_input_delay  {*}$clk_outside -min 0    $clk_scan_in
 set_output_delay {*}$clk_outside -max 5000 $clk_scan_out
@@ -97,11 +97,11 @@ set_input_delay  {*}$hclk_outside -min 0    $ahb_inputs
 set_output_delay {*}$hclk_outside -max 5000 $ahb_outputs
 set_output_delay {*}$hclk_outside -min 0    $ahb_outputs
 
-# Scan chain 17
-set_input_delay  {*}$hclk_outside -max 5000 [get_ports {scan_in[17]}]
-set_input_delay  {*}$hclk_outside -min 0    [get_ports {scan_in[17]}]
-set_output_delay {*}$hclk_outside -max 5000 [get_ports {scan_out[17]}]
-set_output_delay {*}$hclk_outside -min 0    [get_ports {scan_out[17]}]
+# Scan chain 19
+set_input_delay  {*}$hclk_outside -max 5000 [get_ports {scan_in[19]}]
+set_input_delay  {*}$hclk_outside -min 0    [get_ports {scan_in[19]}]
+set_output_delay {*}$hclk_outside -max 5000 [get_ports {scan_out[19]}]
+set_output_delay {*}$hclk_outside -min 0    [get_ports {scan_out[19]}]
 
 # -----------------------------------------------------------------------------
 # Detector reset

@@ -49,13 +49,14 @@ Port               Dir    Width  Clock   Function
 ``hrdata``         out    32     hclk    read data
 ``test_mode``      in     1      static  test mode, 0 in functional operation
 ``scan_en``        in     1      static  scan shift enable, 0 in functional operation
-``scan_in``        in     18     clk     scan chain inputs
-``scan_out``       out    18     clk     scan chain outputs
+``scan_in``        in     20     clk     scan chain inputs
+``scan_out``       out    20     clk     scan chain outputs
 =================  =====  =====  ======  ==============================================
 
 Scan chains 0 to 15 belong to the engines, four to each (chain ``4k + c`` is
-chain c of ``u_engine<k>``). Chain 16 holds the top's ``clk`` flops and chain
-17 its ``hclk`` flops, and chain 17 shifts on ``hclk``.
+chain c of ``u_engine<k>``). Chains 16 to 18 hold the top's ``clk`` flops,
+split so that none is longer than the longest engine chain, and chain 19
+holds its ``hclk`` flops and shifts on ``hclk``.
 
 Sample lanes
 ------------

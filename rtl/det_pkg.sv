@@ -49,7 +49,7 @@ package det_pkg;
 
   // Scan
   localparam int ENGINE_CHAINS   = 4;
-  localparam int TOP_CHAINS      = 2;
+  localparam int TOP_CHAINS      = 4;
   localparam int CHAINS          = LANES * ENGINE_CHAINS + TOP_CHAINS;
 
 endpackage

@@ -53,9 +53,9 @@ set plan(det_top,macros) {
 set plan(det_top,max_layer)    M7
 set plan(det_top,supply_layer) M9
 
-# The top's own chains: chain 16 on clk and chain 17 on hclk. The engines'
+# The top's own chains: chains 16 to 18 on clk and chain 19 on hclk. The engines'
 # chains pass through and are checked at the engine's level.
-set plan(det_top,chains) {clk scan_in?1[67]? scan_out?1[67]?}
+set plan(det_top,chains) {clk scan_in?1[6-9]? scan_out?1[6-9]?}
 
 set plan(det_top,slvt) 28
 

@@ -27,7 +27,7 @@ proc um {value} {
 # driving a net of the port's name, so the netlist has two drivers there.
 # The buffer becomes the port's output buffer, and a tie cell left without
 # loads goes.
-foreach port {scan_out[16] scan_out[17]} {
+foreach port {scan_out[16] scan_out[17] scan_out[18] scan_out[19]} {
     set term  [$block findBTerm $port]
     set chain [$term getNet]
     set old   [$block findNet $port]

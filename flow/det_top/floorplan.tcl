@@ -188,10 +188,10 @@ foreach k {0 1 2 3} y $engine_y {
 set middle [expr {[lindex $engine_y 2] - $channel / 2}]
 set_io_pin_constraint -pin_names {clk rst_n test_mode scan_en smp_valid smp_ready} \
     -region left:[span [expr {$middle - 4}] [expr {$middle + 4}]]
-set_io_pin_constraint -pin_names {scan_in[16] scan_out[16]} \
+set_io_pin_constraint -pin_names {scan_in[16] scan_out[16] scan_in[17] scan_out[17] scan_in[18] scan_out[18]} \
     -region left:[span $core_margin [expr {$south_strip - 2}]]
 
-set ahb {hclk hresetn hsel hwrite hready hreadyout hresp scan_in[17] scan_out[17]}
+set ahb {hclk hresetn hsel hwrite hready hreadyout hresp scan_in[19] scan_out[19]}
 foreach {name width} {haddr 12 htrans 2 hsize 3 hburst 3 hprot 4 hwdata 32 hrdata 32} {
     set ahb [concat $ahb [bits $name 0 [expr {$width - 1}]]]
 }

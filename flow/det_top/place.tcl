@@ -39,10 +39,11 @@ global_placement -density [flow_setting TOP_PLACE_DENSITY] -pad_left 1 -pad_righ
 # -----------------------------------------------------------------------------
 # Scan chains
 # -----------------------------------------------------------------------------
-# Chain 16 holds the top's clk flops and chain 17 its hclk flops, each stitched
-# in placement order. Neither may end on a synchronizer's first stage.
-scan_stitch clk  {scan_in[16]} {scan_out[16]} 5.0 *first_stage*
-scan_stitch hclk {scan_in[17]} {scan_out[17]} 5.0 *first_stage*
+# Chains 16 to 18 hold the top's clk flops and chain 19 its hclk flops, each
+# stitched in placement order. Three clk chains keep every top chain shorter
+# than the engines' longest. None may end on a synchronizer's first stage.
+scan_stitch clk  {scan_in[16] scan_in[17] scan_in[18]} {scan_out[16] scan_out[17] scan_out[18]} 5.0 *first_stage*
+scan_stitch hclk {scan_in[19]} {scan_out[19]} 5.0 *first_stage*
 write_checkpoint $checkpoints/4_1_global_place.odb
 
 # -----------------------------------------------------------------------------
