@@ -24,6 +24,7 @@ global_placement -skip_io -density $density -overflow 0.3
 # -----------------------------------------------------------------------------
 # Four chains on clk, each over a quarter of the flops from west to east.
 scan_stitch clk [port_names {scan_in*}] [port_names {scan_out*}]
+scan_plan_write [flow_setting FLOW_REPORTS]/scan_plan.stil scan_en
 
 # -----------------------------------------------------------------------------
 # Pins
