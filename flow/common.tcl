@@ -249,6 +249,45 @@ proc report_stage {stage} {
     report_checks -path_delay max -fields {slew cap fanout} -digits 1
     utl::redirectFileEnd
 }
+# pdngen cuts the landing of every macro via to the SRAM rail under it, on
+# ASAP7's M4 0.096 um tall, and 0.048 um where a rail is clipped. Both are
+# even multiples of the minimum width, which rule M4.W.3 forbids, and the
+# macros' own rails are not in the layout to merge with. Each such landing
+# gets a shape of its net half a minimum width taller on both sides, so it
+# becomes an odd multiple (0.12 or 0.072 um). The core grid's landings are
+# one minimum width tall and stay as they are.
+proc widen_via_landings {layer_name} {
+    set block   [ord::get_db_block]
+    set dbu     [$block getDbUnitsPerMicron]
+    set layer   [[ord::get_db_tech] findLayer $layer_name]
+    set minimum [$layer getWidth]
+    set widened 0
+    foreach name {VDD VSS} {
+        foreach swire [[$block findNet $name] getSWires] {
+            set landings {}
+            foreach box [$swire getWires] {
+                if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+                lassign [$box getViaXY] x y
+                foreach shape [[$box getBlockVia] getBoxes] {
+                    if {[$shape getTechLayer] ne $layer} continue
+                    set height [expr {[$shape yMax] - [$shape yMin]}]
+                    if {$height % $minimum} {
+                        error "pdn: a $layer_name via landing of [expr {$height / double($dbu)}] um on $name is no multiple of the minimum width"
+                    }
+                    if {($height / $minimum) % 2} continue
+                    lappend landings [list [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin] - $minimum / 2}] \
+                                           [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax] + $minimum / 2}]]
+                }
+            }
+            foreach landing $landings {
+                odb::dbSBox_create $swire $layer {*}$landing BLOCKWIRE
+                incr widened
+            }
+        }
+    }
+    utl::info FLW 24 "pdn: $widened $layer_name via landings widened to an odd multiple of [expr {$minimum / double($dbu)}] um"
+}
+
 
 # -----------------------------------------------------------------------------
 # Routing layers

@@ -22,7 +22,7 @@ ENGINE_PERIOD_PS      := 1176
 
 # Floorplan: core from 54% of the synthesized cell area after scan plus the
 # macros, as derived in the detector specification (Engine implementation)
-ENGINE_CORE_WIDTH     := 98.928
+ENGINE_CORE_WIDTH     := 103.68
 ENGINE_CORE_HEIGHT    := 96.12
 ENGINE_CORE_MARGIN    := 1.08
 ENGINE_UTILIZATION    := 54

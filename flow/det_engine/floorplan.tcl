@@ -24,7 +24,8 @@ scan_replace scan_en
 # -----------------------------------------------------------------------------
 # The core holds the standard cells at the planned utilization plus the
 # macros. Its height is set by the two register files stacked on the east
-# edge, and the committed width and height come from the first synthesis.
+# edge, and its width by the frozen netlist's cell area after scan, rounded
+# to the M5 strap pitch.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 

@@ -1,0 +1,147 @@
+# =============================================================================
+# handoff_sta.tcl
+# Hand-off netlists and timing models read in OpenSTA
+# =============================================================================
+
+set kit     $::env(KIT_DIR)
+set handoff $::env(HANDOFF)
+set design  $::env(HANDOFF_DESIGN)
+set mode    $::env(HANDOFF_MODE)
+set read    $::env(HANDOFF_READ)
+set record  $::env(HANDOFF_RECORD)
+
+# The kit's Liberty has timing groups on output ports, which are ignored. The
+# SRAMs have a typical view only, which both corners read.
+suppress_msg 1212 1140
+
+define_corners slow fast
+set tags {slow ss fast ff}
+
+proc kit_libs {corner} {
+    set code [dict get {slow SS fast FF} $corner]
+    set libs {}
+    foreach tag {LVT RVT SLVT} {
+        foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+            lappend libs $::kit/lib/NLDM/asap7sc7p5t_[format $group $tag $code]
+        }
+    }
+    return $libs
+}
+
+# Worst slack of one corner in ps, from the slack summary
+proc corner_slack {corner side} {
+    set text [with_output_to_variable report {report_checks -path_delay $side -scenes $corner -format slack_only}]
+    set slacks [regexp -all -inline -line {^\S+\s+(-?[0-9.]+)\s*$} $report]
+    if {![llength $slacks]} {
+        error "handoff: no $side path at $corner"
+    }
+    return [tcl::mathfunc::min {*}[lmap {line slack} $slacks {set slack}]]
+}
+
+# -----------------------------------------------------------------------------
+# Netlist with its parasitics and constraints
+# -----------------------------------------------------------------------------
+if {$read eq "netlist"} {
+    foreach {corner tag} $tags {
+        foreach lib [kit_libs $corner] {
+            read_liberty -corner $corner $lib
+        }
+        foreach macro $::env(HANDOFF_MACROS) {
+            read_liberty -corner $corner $kit/lib/NLDM/$macro.lib
+        }
+        if {$design eq "det_top"} {
+            read_liberty -corner $corner $handoff/lib/det_engine_${mode}_$tag.lib
+        }
+    }
+    read_verilog $handoff/netlist/$design.v
+    link_design $design
+    foreach {corner tag} $tags {
+        read_spef -corner $corner $handoff/spef/${design}_$tag.spef
+    }
+    read_sdc $handoff/sdc/$design.$mode.sdc
+
+    set annotation [with_output_to_variable report {report_parasitic_annotation}]
+    puts $annotation
+    if {![regexp {Found 0 unannotated drivers} $annotation] ||
+        ![regexp {Found 0 partially unannotated drivers} $annotation]} {
+        error "handoff: the SPEF leaves drivers of $design unannotated"
+    }
+
+    report_checks -path_delay max -group_path_count 3 -digits 1
+    report_checks -path_delay min -group_path_count 3 -digits 1
+
+    set cells   [llength [get_cells *]]
+    set engines [llength [get_cells -quiet -filter "ref_name == det_engine" *]]
+    set summary [format "%s %s netlist: %d instances (%d engines), every driver annotated at both corners, setup %.1f ps at SS, hold %.1f ps at FF" \
+        $design $mode $cells $engines [corner_slack slow max] [corner_slack fast min]]
+}
+
+# -----------------------------------------------------------------------------
+# Timing model in a wrapper
+# -----------------------------------------------------------------------------
+# The wrapper takes its ports from the hand-off netlist. The slow model must
+# be slower than the fast one, which a model written with both corners loaded
+# is not.
+if {$read eq "model"} {
+    foreach {corner tag} $tags {
+        read_liberty -corner $corner $handoff/lib/${design}_${mode}_$tag.lib
+    }
+
+    set channel [open $handoff/netlist/$design.v]
+    set netlist [read $channel]
+    close $channel
+    if {![regexp "\nmodule $design\\M.*?\nendmodule" $netlist module]} {
+        error "handoff: $handoff/netlist/$design.v has no module $design"
+    }
+    set declarations [regexp -all -inline -line {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+)\s*;} $module]
+    set ports {}
+    set lines {}
+    foreach {line direction range name} $declarations {
+        lappend ports $name
+        lappend lines "  $direction $range$name;"
+    }
+    if {![llength $ports]} {
+        error "handoff: module $design declares no ports"
+    }
+
+    set wrapper $::env(HANDOFF_WORK)/${design}_${mode}_model.v
+    set channel [open $wrapper w]
+    puts $channel "module ${design}_model ([join $ports {, }]);"
+    puts $channel [join $lines "\n"]
+    puts $channel "  $design u_model ([join [lmap port $ports {format ".%s(%s)" $port $port}] {, }]);"
+    puts $channel "endmodule"
+    close $channel
+
+    read_verilog $wrapper
+    link_design ${design}_model
+
+    set channel [open $handoff/sdc/$design.$mode.sdc]
+    foreach line [split [read $channel] "\n"] {
+        if {[string match "create_clock *" $line]} {
+            eval $line
+        }
+    }
+    close $channel
+    set main_clock [lindex [all_clocks] 0]
+    set_input_delay  0 -clock $main_clock [all_inputs -no_clocks]
+    set_output_delay 0 -clock $main_clock [all_outputs]
+
+    report_checks -path_delay max -group_path_count 3 -digits 1
+    report_checks -path_delay min -group_path_count 3 -digits 1
+
+    set slow_setup [corner_slack slow max]
+    set fast_setup [corner_slack fast max]
+    if {$slow_setup >= $fast_setup} {
+        error "handoff: the SS model of $design is no slower than the FF one ($slow_setup and $fast_setup ps)"
+    }
+    set summary [format "%s %s timing model: %d ports linked in a wrapper, worst setup slack %.1f ps at SS and %.1f ps at FF" \
+        $design $mode [llength [get_ports *]] $slow_setup $fast_setup]
+}
+
+# -----------------------------------------------------------------------------
+# Record
+# -----------------------------------------------------------------------------
+set channel [open $record w]
+puts $channel "OpenSTA  $summary"
+close $channel
+puts $summary
