@@ -20,7 +20,7 @@ KIT_DIR=${KIT_DIR:-build/kit/asap7}
 for tool in iverilog vvp "$PYTHON"; do
     command -v "$tool" > /dev/null || fail "$tool is not installed"
 done
-for file in segments.hex input.hex expect.hex; do
+for file in segments.hex count.hex input.hex expect.hex; do
     [[ -r $cases/$file ]] || fail "cannot read $cases/$file"
 done
 [[ $out_dir == build/?* ]] || fail "the output folder $out_dir is not under build/"
@@ -67,26 +67,37 @@ fi
 # -----------------------------------------------------------------------------
 # Run
 # -----------------------------------------------------------------------------
-timeout 900 vvp -n "$out_dir/xcheck.vvp" +cases="$cases" > "$out_dir/xcheck.log" 2>&1
+timeout 1800 vvp -n "$out_dir/xcheck.vvp" +cases="$cases" > "$out_dir/xcheck.log" 2>&1
 status=$?
-[[ $status -eq 0 ]] || { cat "$out_dir/xcheck.log"; fail "simulation ended with status $status"; }
+if [[ $status -ne 0 ]]; then
+    head -n 40 "$out_dir/xcheck.log"
+    fail "simulation ended with status $status (log $out_dir/xcheck.log)"
+fi
 
 # An RTL assertion that fails while rst_n is still low sees the unknown
 # values of power-up, so it is counted but not judged. One that fails later
-# fails the check.
+# fails the check. Only the first few are printed, because one missing reset
+# can fire an assertion in every cycle.
 released=$(sed -n 's/^xcheck: rst_n released at \([0-9]*\) ps$/\1/p' "$out_dir/xcheck.log")
-[[ -n $released ]] || { cat "$out_dir/xcheck.log"; fail "no reset release in $out_dir/xcheck.log"; }
-awk -v released="$released" '
+if [[ -z $released ]]; then
+    head -n 40 "$out_dir/xcheck.log"
+    fail "no reset release in $out_dir/xcheck.log"
+fi
+awk -v released="$released" -v shown=10 -v log_path="$out_dir/xcheck.log" '
     /^ERROR: / { where = $2; next }
     /^ *Time: [0-9]+/ && where != "" {
         if ($2 + 0 < released) { early++; if (first == "") first = where }
-        else { print "FAIL xcheck: assertion " where " failed at " $2 " ps"; late++ }
+        else {
+            late++
+            if (late <= shown) print "FAIL xcheck: assertion " where " failed at " $2 " ps"
+        }
         where = ""; next
     }
-    /^ERROR: |^ *Time: |Not enough words in the file/ { next }
+    /^ERROR: |^ *Time: |Not enough words in the file|\$finish called/ { next }
     { print }
     END {
         if (early) printf "note: %d RTL assertion failures while rst_n was low, first %s\n", early, first
+        if (late > shown) printf "FAIL xcheck: %d RTL assertion failures after reset, the first %d above (log %s)\n", late, shown, log_path
         exit late ? 1 : 0
     }' "$out_dir/xcheck.log"
 assertions=$?

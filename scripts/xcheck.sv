@@ -9,11 +9,12 @@ module xcheck_tb;
 
   import det_pkg::*;
 
-  localparam real CLK_PERIOD  = 1.176;
-  localparam real HCLK_PERIOD = 2.5;
-  localparam real HCLK_PHASE  = 0.37;
-  localparam int  MAX_BEATS   = 4096;
-  localparam int  WATCHDOG_NS = 60000;
+  localparam real CLK_PERIOD   = 1.176;
+  localparam real HCLK_PERIOD  = 2.5;
+  localparam real HCLK_PHASE   = 0.37;
+  localparam int  MAX_SEGMENTS = 8;
+  localparam int  MAX_BEATS    = 16384;
+  localparam int  WATCHDOG_NS  = 60000;
 
   // ---------------------------------------------------------------------------
   // Ports
@@ -254,11 +255,12 @@ module xcheck_tb;
   // ---------------------------------------------------------------------------
   // Traffic
   // ---------------------------------------------------------------------------
-  logic [63:0]                     segments [0:7];
+  logic [63:0]                     segments [0:MAX_SEGMENTS-1];
+  logic [31:0]                     count [0:0];
   logic [LANES*LANE_WIDTH-1:0]     beats_in [0:MAX_BEATS-1];
   logic [LANES*OUT_LANE_WIDTH-1:0] beats_out [0:MAX_BEATS-1];
   string                           cases;
-  int                              beats;
+  int                              beats = 0;
   int                              sent = 0;
   int                              received = 0;
   int                              mismatches = 0;
@@ -269,7 +271,10 @@ module xcheck_tb;
       sent <= sent + 1;
     end
     if (llr_valid === 1'b1 && llr_ready === 1'b1) begin
-      if (llr_data !== beats_out[received]) begin
+      if (received >= beats) begin
+        mismatches++;
+        $display("FAIL xcheck: LLR beat %0d is more than the %0d sent", received, beats);
+      end else if (llr_data !== beats_out[received]) begin
         mismatches++;
         if (mismatches <= 5) begin
           $display("FAIL xcheck: LLR beat %0d is %h, expected %h", received, llr_data, beats_out[received]);
@@ -279,7 +284,8 @@ module xcheck_tb;
     end
   end
 
-  // Sample beats are presented after each falling edge
+  // Sample beats are presented after each falling edge, up to the end of
+  // the segment in progress
   always @(negedge clk) begin
     smp_valid <= traffic && sent < beats;
     smp_data  <= (traffic && sent < beats) ? beats_in[sent] : '0;
@@ -289,21 +295,35 @@ module xcheck_tb;
     logic [31:0] taps;
     logic [7:0]  quarter;
     int          sectors;
+    int          segment_count;
+    int          total;
+    bit          timed_out;
 
     if (!$value$plusargs("cases=%s", cases)) begin
       cases = "tests/cases/quarters";
     end
-    segments[0] = 'x;
+    for (int segment = 0; segment < MAX_SEGMENTS; segment++) begin
+      segments[segment] = 'x;
+    end
+    count[0] = 'x;
     $readmemh({cases, "/segments.hex"}, segments);
+    $readmemh({cases, "/count.hex"}, count);
     $readmemh({cases, "/input.hex"}, beats_in);
     $readmemh({cases, "/expect.hex"}, beats_out);
-    taps    = segments[0][31:0];
-    quarter = segments[0][39:32];
-    sectors = segments[0][63:48];
-    beats   = 64 * (quarter + 1) * sectors;
-    if (unknown(segments[0]) || beats == 0 || beats > MAX_BEATS || unknown(beats_in[beats - 1]) ||
-        unknown(beats_out[beats - 1])) begin
-      $display("FAIL xcheck: cannot read the first segment of %s", cases);
+
+    // Every segment of the case, which must add up to its beat count
+    segment_count = 0;
+    total         = 0;
+    sectors       = 0;
+    while (segment_count < MAX_SEGMENTS && !unknown(segments[segment_count])) begin
+      total   += 64 * (segments[segment_count][39:32] + 1) * segments[segment_count][63:48];
+      sectors += segments[segment_count][63:48];
+      segment_count++;
+    end
+    if (segment_count == 0 || unknown(count[0]) || total != count[0] || total > MAX_BEATS ||
+        unknown(beats_in[total - 1]) || unknown(beats_out[total - 1])) begin
+      $display("FAIL xcheck: cannot read %s (%0d segments, %0d beats, count %0d, at most %0d)",
+               cases, segment_count, total, count[0], MAX_BEATS);
       $finish;
     end
 
@@ -317,31 +337,40 @@ module xcheck_tb;
     #0.1 hresetn = 1'b1;
     hclk_armed = 1'b1;
     $display("xcheck: hresetn released at %0.0f ps", $realtime * 1000);
-
-    // The load after reset, then the case's configuration
     wait_loaded();
-    ahb_write(12'h010, taps);
-    ahb_write(12'h014, {24'h0, quarter});
-    ahb_write(12'h004, 32'h1);
-    wait_loaded();
-    traffic = 1'b1;
 
-    fork
-      wait (received == beats);
-      #(WATCHDOG_NS * 1.0);
-    join_any
+    // Each segment is applied once the LLRs of the one before have all left
+    timed_out = 1'b0;
+    for (int segment = 0; segment < segment_count && !timed_out; segment++) begin
+      taps    = segments[segment][31:0];
+      quarter = segments[segment][39:32];
+      ahb_write(12'h010, taps);
+      ahb_write(12'h014, {24'h0, quarter});
+      ahb_write(12'h004, 32'h1);
+      wait_loaded();
+      beats   = beats + 64 * (quarter + 1) * segments[segment][63:48];
+      traffic = 1'b1;
+      fork
+        wait (received == beats);
+        #(WATCHDOG_NS * 1.0);
+      join_any
+      disable fork;
+      if (received != beats) begin
+        $display("FAIL xcheck: %0d of %0d LLR beats after %0d ns in segment %0d",
+                 received, beats, WATCHDOG_NS, segment);
+        timed_out = 1'b1;
+      end
+    end
     repeat (20) @(posedge clk);
 
     $display("xcheck: %0d beats in, %0d LLR beats out, %0d value checks after reset",
              sent, received, checks);
-    if (received != beats) begin
-      $display("FAIL xcheck: %0d of %0d LLR beats after %0d ns", received, beats, WATCHDOG_NS);
-    end
-    if (unknowns || mismatches || received != beats) begin
-      $display("FAIL xcheck: %0d unknown values, %0d wrong LLR beats", unknowns, mismatches);
+    if (unknowns || mismatches || received != total) begin
+      $display("FAIL xcheck: %0d unknown values, %0d wrong LLR beats, %0d of %0d LLR beats",
+               unknowns, mismatches, received, total);
     end else begin
-      $display("XCHECK PASS: no control output or state unknown from the end of reset through %0d sectors",
-               sectors);
+      $display("XCHECK PASS: no control output or state unknown from the end of reset through %0d sectors in %0d segments",
+               sectors, segment_count);
     end
     $finish;
   end
