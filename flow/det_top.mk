@@ -35,6 +35,7 @@ endif
 
 # Placement
 TOP_PLACE_DENSITY  := 0.60
+TOP_ENGINE_OUTPUT_BUFFER := BUFx4_ASAP7_75t_R
 TOP_SETUP_MARGIN   := 10
 TOP_MAX_LAYER      := M7
 
@@ -51,6 +52,9 @@ TOP_SLEW_MARGIN    := 15
 # Routing
 TOP_ROUTE_ADJUST   := 0.25
 TOP_ROUTE_ITERS    := 64
+
+# Repair on the routed database, against extracted parasitics
+TOP_ECO_HOLD_MARGIN := 5
 # Fill of every flavour, since the filler must match its neighbours' implant
 TOP_FILL_CELLS     := $(foreach vt,L R SL,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) \
                         DECAPx4_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
@@ -68,6 +72,7 @@ TOP_ENV := FLOW_DESIGN=det_top \
            ENGINE_VIEWS=$(TOP_VIEWS) \
            TOP_BUMPS=$(TOP_DIR)/bumps.txt \
            TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
+           TOP_ENGINE_OUTPUT_BUFFER=$(TOP_ENGINE_OUTPUT_BUFFER) \
            TOP_SETUP_MARGIN=$(TOP_SETUP_MARGIN) \
            FLOW_MAX_LAYER=$(TOP_MAX_LAYER)
 
@@ -160,6 +165,7 @@ TOP_TREE_ENV := $(filter-out FLOW_CORNERS=%,$(TOP_ENV)) \
                 TOP_CLOCK_WIRE=$(TOP_CLOCK_WIRE) \
                 TOP_BALANCE_STEP=$(TOP_BALANCE_STEP) \
                 TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+                TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
                 TOP_SLEW_MARGIN=$(TOP_SLEW_MARGIN) \
                 TOP_ROUTE_ADJUST=$(TOP_ROUTE_ADJUST) \
                 TOP_ROUTE_ITERS=$(TOP_ROUTE_ITERS) \
@@ -179,6 +185,7 @@ endef
 TOP_CTS          := $(TOP_DIR)/5_cts.odb
 TOP_GLOBAL_ROUTE := $(TOP_DIR)/6_1_global_route.odb
 TOP_ROUTED       := $(TOP_DIR)/6_2_detail_route.odb
+TOP_ECO          := $(TOP_DIR)/6_3_eco.odb
 TOP_FINAL        := $(TOP_DIR)/6_final.odb
 TOP_GDS          := $(TOP_DIR)/6_final.gds
 TOP_PICTURE      := $(TOP_DIR)/reports/det_top.png
@@ -186,7 +193,8 @@ TOP_PICTURE      := $(TOP_DIR)/reports/det_top.png
 $(eval $(call top_tree_stage,cts,$(TOP_PLACED),$(TOP_CTS),flow/det_top/cts.tcl,$(TOP_ENGINE_LIB)))
 $(eval $(call top_tree_stage,global_route,$(TOP_CTS),$(TOP_GLOBAL_ROUTE),flow/det_top/global_route.tcl,$(TOP_ENGINE_LIB)))
 $(eval $(call top_tree_stage,detail_route,$(TOP_GLOBAL_ROUTE),$(TOP_ROUTED),flow/det_top/detail_route.tcl,$(TOP_ENGINE_LIB)))
-$(eval $(call top_tree_stage,finish,$(TOP_ROUTED),$(TOP_FINAL),flow/det_top/finish.tcl,$(TOP_ENGINE_LIB) constraints/det_top.shift.sdc))
+$(eval $(call top_tree_stage,eco,$(TOP_ROUTED),$(TOP_ECO),flow/det_top/eco.tcl,$(TOP_ENGINE_LIB)))
+$(eval $(call top_tree_stage,finish,$(TOP_ECO),$(TOP_FINAL),flow/det_top/finish.tcl,$(TOP_ENGINE_LIB) constraints/det_top.shift.sdc))
 
 # The final DEF is streamed with the platform's layer map. Each engine takes
 # its layout from the engine's GDS. With placed views the engine cell stays
@@ -230,7 +238,7 @@ $(TOP_CHECKED): $(TOP_DIR)/stamps/check.hash
 # Targets
 # -----------------------------------------------------------------------------
 .PHONY: det_top-synth det_top-views det_top-floorplan det_top-pdn det_top-place \
-        det_top-check det_top-early det_top-cts det_top-route det_top-final \
+        det_top-check det_top-early det_top-cts det_top-route det_top-eco det_top-final \
         det_top-gds det_top-signoff
 
 det_top-synth:     $(TOP_NETLIST)
@@ -241,6 +249,7 @@ det_top-place:     $(TOP_PLACED)
 det_top-check:     $(TOP_CHECKED)
 det_top-cts:       $(TOP_CTS)
 det_top-route:     $(TOP_ROUTED)
+det_top-eco:       $(TOP_ECO)
 det_top-final:     $(TOP_FINAL)
 det_top-gds:       $(TOP_GDS) $(TOP_PICTURE)
 

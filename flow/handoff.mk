@@ -72,8 +72,8 @@ $(HANDOFF_COPIES): $(HANDOFF_WORK)/stamps/inputs.hash
 # timing models of the same mode.
 HANDOFF_VIEW_FLOW := flow/common.mk flow/common.tcl flow/handoff_views.tcl
 
-HANDOFF_ENV_det_engine := FLOW_MACROS="$(ENGINE_MACROS)" FLOW_REPORTS=$(HANDOFF_WORK)/reports
-HANDOFF_ENV_det_top    := FLOW_MACROS="$(TOP_MACROS)" FLOW_REPORTS=$(HANDOFF_WORK)/reports
+HANDOFF_ENV_det_engine := FLOW_MACROS="$(ENGINE_MACROS)"
+HANDOFF_ENV_det_top    := FLOW_MACROS="$(TOP_MACROS)"
 
 handoff_spefs      = $(foreach corner,$2,$(HANDOFF)/spef/$1_$(call handoff_tag,$(corner)).spef)
 handoff_block_libs = $(if $(filter det_top,$1),$(foreach corner,$3,$(HANDOFF)/lib/det_engine_$2_$(call handoff_tag,$(corner)).lib))
@@ -81,7 +81,7 @@ handoff_block_libs = $(if $(filter det_top,$1),$(foreach corner,$3,$(HANDOFF)/li
 # $(call handoff_views,LEVEL)
 define handoff_views
 $(HANDOFF_WORK)/stamps/$1.hash: $(HANDOFF_COPIES) FORCE
-	$$(call stamp,$$@,$(HANDOFF_VIEW_FLOW) $(HANDOFF_DB_$1) $(HANDOFF_COPIES) constraints/$1.func.sdc constraints/$1.shift.sdc,$(HANDOFF_ENV_$1))
+	$$(call stamp,$$@,$(HANDOFF_VIEW_FLOW) $(HANDOFF_WORK)/stamps/inputs.hash constraints/$1.func.sdc constraints/$1.shift.sdc,$(HANDOFF_ENV_$1))
 
 $(HANDOFF)/lef/$1.lef: $(HANDOFF_WORK)/stamps/$1.hash
 	$$(call openroad,KIT_DIR=$(KIT_DIR) FLOW_THREADS=$(HANDOFF_THREADS) HANDOFF_DESIGN=$1 HANDOFF_DB=$(HANDOFF_DB_$1) \
@@ -126,6 +126,7 @@ HANDOFF_LIBS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES
 # Each view is read once by the tool that consumes it, and each read writes
 # one record line. Any error or warning in a read's log fails it.
 HANDOFF_READS := $(HANDOFF_WORK)/reads
+STA           ?= sta
 
 # $(call handoff_clean_log,LOG)
 define handoff_clean_log
@@ -140,7 +141,7 @@ $(HANDOFF_READS)/$1.$2.$3.txt: $(HANDOFF_COPIES) $(HANDOFF_SDCS) $(HANDOFF_LIBS)
 	@mkdir -p $(HANDOFF_READS) $(HANDOFF_WORK)/logs
 	env KIT_DIR=$(KIT_DIR) HANDOFF=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_DESIGN=$1 HANDOFF_MODE=$2 \
 	    HANDOFF_READ=$3 HANDOFF_MACROS="$(if $(filter det_top,$1),$(TOP_MACROS),$(ENGINE_MACROS))" \
-	    HANDOFF_RECORD=$$@.partial sta -no_init -no_splash -exit flow/handoff_sta.tcl 2>&1 \
+	    HANDOFF_RECORD=$$@.partial $(STA) -no_init -no_splash -exit flow/handoff_sta.tcl 2>&1 \
 	    | tee $(HANDOFF_WORK)/logs/$1.$2.$3.read.log
 	$$(call handoff_clean_log,$(HANDOFF_WORK)/logs/$1.$2.$3.read.log)
 	mv $$@.partial $$@

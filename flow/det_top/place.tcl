@@ -48,6 +48,63 @@ scan_plan_write [flow_setting FLOW_REPORTS]/scan_plan.stil scan_en
 write_checkpoint $checkpoints/4_1_global_place.odb
 
 # -----------------------------------------------------------------------------
+# Engine outputs
+# -----------------------------------------------------------------------------
+# Every engine output that reaches the top's cells gets a buffer one micron
+# outside its pin. The engine then drives a single input within its port
+# budget, and the repair below finds a standard cell at the head of each
+# long net.
+set block         [ord::get_db_block]
+set dbu           [$block getDbUnitsPerMicron]
+set output_master [[ord::get_db] findMaster [flow_setting TOP_ENGINE_OUTPUT_BUFFER]]
+set offset        $dbu
+set engine_outputs 0
+foreach k {0 1 2 3} {
+    set engine [$block findInst u_engine$k]
+    set box    [$engine getBBox]
+    foreach iterm [$engine getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net   [$iterm getNet]
+        set loads {}
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} {
+                lappend loads $load
+            }
+        }
+        if {![llength $loads] && ![llength [$net getBTerms]]} continue
+
+        lassign [$iterm getAvgXY] found x y
+        if {$x >= [$box xMax]} {
+            incr x $offset
+        } elseif {$x <= [$box xMin]} {
+            incr x -$offset
+        } elseif {$y <= [$box yMin]} {
+            incr y -$offset
+        } else {
+            incr y $offset
+        }
+        set name   engine_output_$engine_outputs
+        set buffer [odb::dbInst_create $block $output_master $name]
+        set driven [odb::dbNet_create $block ${name}_net]
+        foreach load $loads {
+            $load disconnect
+            $load connect $driven
+        }
+        foreach port [$net getBTerms] {
+            $port disconnect
+            $port connect $driven
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $driven
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr engine_outputs
+    }
+}
+supply_connections
+utl::info FLW 66 "place: $engine_outputs engine outputs buffered beside their pins"
+
+# -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
 estimate_parasitics -placement
