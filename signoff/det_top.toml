@@ -16,6 +16,14 @@ odb   = "build/det_top/6_final.odb"
 gds   = "build/det_top/6_final.gds"
 
 # -----------------------------------------------------------------------------
+# Decks
+# -----------------------------------------------------------------------------
+# The kit's deck runs on sampled windows. The M4 height rule runs over the
+# whole die as well, since it covers every macro via landing of the grid.
+[decks]
+own = ["signoff/rules/m4_parity.drc"]
+
+# -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
 [[mode]]
