@@ -981,8 +981,32 @@ so its budget applies when the top times the engine flat.
 Scan chains
 -----------
 
-Every flop is swapped for the SDFH of its drive in the floorplan step, so the
-outline counts the scan area. After a first global placement the flops are
-split by their x position into four chains of 850 or 851 flops, each walked
-upwards in rows of 5 um, and stitched from ``scan_in[c]`` to ``scan_out[c]``.
-SDFH has only an inverted output, so every stage of a chain inverts.
+Every flop is swapped for the SDFH of its drive in the floorplan step of its
+level, so each outline counts the scan area. After a first global placement
+the flops of one clock are split by their x position into equal chains, each
+walked upwards in rows of 5 um, and stitched from ``scan_in[c]`` to
+``scan_out[c]``. The 3,926 flops of an engine form four chains of 981 or 982
+flops (run E7). The stitching of each level writes the chains, with every
+cell in shift order, as a STIL scan plan.
+
+The top has 20 chains, listed below. Chain 4k + c is chain c of
+``u_engine<k>``, which the top only connects to its pins. The top's own
+``clk`` flops are split over three chains, so that no top chain is longer
+than an engine chain, and its ``hclk`` flops form a chain of their own. A
+chain of the top never ends on the first stage of a synchronizer.
+
+========  ======  ==========================  ======================  =============
+Chains    Clock   Flops                       Length                  Run
+========  ======  ==========================  ======================  =============
+0 to 15   clk     the engines' chains         981 (c = 0, 2) and      E7
+                                              982 (c = 1, 3)
+16 to 18  clk     the top's ``clk`` flops     about 708 each          final run, to
+                                                                      be confirmed
+19        hclk    the top's ``hclk`` flops    136                     T5
+========  ======  ==========================  ======================  =============
+
+The top's ``clk`` flops were one chain of 2,124 in run T5. A synthesis of
+the top at commit ``5959ccc`` has the same 2,124 ``clk`` flops and 136
+``hclk`` flops, which gives 708 for each of the three ``clk`` chains. The longest chain is 982 flops, so a shift load takes 982 cycles.
+SDFH has only an inverted output, so every stage of a chain inverts, and a
+chain returns its input inverted when it holds an odd number of stages.
