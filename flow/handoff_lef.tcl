@@ -124,14 +124,18 @@ foreach design {det_engine det_top} {
         dict lappend obstructions [[$box getTechLayer] getName] \
             [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
-    set region [list 0 0 $width $height]
+    foreach layer [dict get $plan $design layers] {
+        if {![dict exists $obstructions $layer]} {
+            error "handoff: $design has no obstruction on $layer"
+        }
+    }
     if {[llength [dict get $plan $design keepout]]} {
         lassign [dict get $plan $design keepout] fraction_x fraction_y
-        set region [list [expr {round($width * $fraction_x)}] [expr {round($height * $fraction_y)}] $width $height]
-    }
-    foreach layer [dict get $plan $design layers] {
-        if {![dict exists $obstructions $layer] || ![covered [dict get $obstructions $layer] {*}$region]} {
-            error "handoff: $design has no obstruction over {$region} on $layer"
+        set keepout [list [expr {round($width * $fraction_x)}] [expr {round($height * $fraction_y)}] $width $height]
+        foreach layer [dict get $plan $design layers] {
+            if {![covered [dict get $obstructions $layer] {*}$keepout]} {
+                error "handoff: the obstructions of $design on $layer leave part of the keep-out {$keepout} open"
+            }
         }
     }
 

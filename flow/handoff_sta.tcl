@@ -12,7 +12,7 @@ set record  $::env(HANDOFF_RECORD)
 
 # The kit's Liberty has timing groups on output ports, which are ignored. The
 # SRAMs have a typical view only, which both corners read.
-suppress_msg 1212 1140
+suppress_msg 1212 1140 1111
 
 define_corners slow fast
 set tags {slow ss fast ff}
@@ -30,7 +30,9 @@ proc kit_libs {corner} {
 
 # Worst slack of one corner in ps, from the slack summary
 proc corner_slack {corner side} {
-    set text [with_output_to_variable report {report_checks -path_delay $side -scenes $corner -format slack_only}]
+    sta::redirect_string_begin
+    report_checks -path_delay $side -scenes $corner -format slack_only
+    set report [sta::redirect_string_end]
     set slacks [regexp -all -inline -line {^\S+\s+(-?[0-9.]+)\s*$} $report]
     if {![llength $slacks]} {
         error "handoff: no $side path at $corner"
@@ -60,10 +62,13 @@ if {$read eq "netlist"} {
     }
     read_sdc $handoff/sdc/$design.$mode.sdc
 
-    set annotation [with_output_to_variable report {report_parasitic_annotation}]
+    sta::redirect_string_begin
+    report_parasitic_annotation
+    set annotation [sta::redirect_string_end]
     puts $annotation
     if {![regexp {Found 0 unannotated drivers} $annotation] ||
         ![regexp {Found 0 partially unannotated drivers} $annotation]} {
+        report_parasitic_annotation -report_unannotated
         error "handoff: the SPEF leaves drivers of $design unannotated"
     }
 
@@ -90,7 +95,7 @@ if {$read eq "model"} {
     set channel [open $handoff/netlist/$design.v]
     set netlist [read $channel]
     close $channel
-    if {![regexp "\nmodule $design\\M.*?\nendmodule" $netlist module]} {
+    if {![regexp "(?:^|\n)module $design\\M.*?\nendmodule" $netlist module]} {
         error "handoff: $handoff/netlist/$design.v has no module $design"
     }
     set declarations [regexp -all -inline -line {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+)\s*;} $module]
