@@ -1,0 +1,457 @@
+=================================
+Rinkite-DET Integration Datasheet
+=================================
+
+.. sectnum::
+
+Design
+======
+
+Rinkite-DET is the symbol-level max-log-MAP soft detector of the read
+channel. The SoC carries one instance of ``det_top``, a hard macro in ASAP7
+that contains four hardened engine partitions (``det_engine``, instances
+``u_engine0`` to ``u_engine3``) and 32 SRAMs. It takes four sample lanes from
+the iteration buffer on its west edge, returns the extrinsic LLRs to the LDPC
+decoder on its east edge, and is configured over an AHB-Lite slave on its
+south edge. The detector runs on ``clk`` at 850 MHz and moves 8 bits per
+cycle, and the registers run on ``hclk`` at 400 MHz, asynchronous to ``clk``.
+
+The die is a rectangle with a keep-out in its north-east corner, where the
+SoC places the read channel's process and thermal monitor. The block routes
+signals on M1 to M7 and carries its power mesh on M8 and M9 over the whole
+die.
+
+The function of every port and register is given in the interface
+specification, and the design in the detector specification. This datasheet
+gives what the SoC needs to place, connect, time, power and test the block.
+
+Ports
+=====
+
+Placement and budgets
+---------------------
+
+The ports are listed below by edge. Positions are the regions of the pin
+plan, in um from the die origin at the south-west corner, for the planned
+die of section `Floorplan and keep-out`_. The exact pin shapes are those of
+the hand-off abstract. Budgets are the delays allowed outside the block. They
+count from the mean arrival of the clock at the block's own registers, so
+the SoC's flop at the far end of a port is taken to be clocked at that time,
+and its clock must be balanced to the block's insertion delay (section
+`Measured figures`_). The minimum outside delay is 0 for every port.
+
+========================================  ======  ===================================  ======  ==========
+Ports                                     Edge    Position                             Clock   Outside
+========================================  ======  ===================================  ======  ==========
+Lane k of ``smp_data`` (bits 27k+26:27k)  west    y from Yk + 8 to Yk + 98.28          clk     470 ps in
+``smp_valid``                             west    y from 223.07 to 231.07              clk     470 ps in
+``smp_ready``                             west    y from 223.07 to 231.07              clk     470 ps out
+``clk``                                   west    y from 223.07 to 231.07
+``rst_n``, ``test_mode``, ``scan_en``     west    y from 223.07 to 231.07              see     see
+                                                                                       below   below
+``scan_in``, ``scan_out`` 4k to 4k+3      west    y from Yk to Yk + 6                  clk     588 ps
+``scan_in``, ``scan_out`` 16 to 18        west    y from 1.08 to 13.12                 clk     588 ps
+``llr_valid``, ``llr_data``               east    y from 15.12 to 242.48               clk     590 ps out
+``llr_ready``                             east    y from 15.12 to 242.48               clk     590 ps in
+``hclk``                                  south   x from 15.12 to 117.18
+``hresetn``, ``hsel``, ``haddr``,         south   x from 15.12 to 117.18               hclk    1,000 ps in
+``htrans``, ``hwrite``, ``hsize``,
+``hburst``, ``hprot``, ``hwdata``,
+``hready``
+``hreadyout``, ``hresp``, ``hrdata``      south   x from 15.12 to 117.18               hclk    1,000 ps out
+``scan_in[19]``, ``scan_out[19]``         south   x from 15.12 to 117.18               hclk    1,250 ps
+========================================  ======  ===================================  ======  ==========
+
+Yk is the south edge of ``u_engine<k>``, planned at 15.12, 123.66, 232.20
+and 340.74 um for k = 0 to 3. The ``clk`` group sits on the west edge in the
+channel between ``u_engine1`` and ``u_engine2``, and the LLR port ends below
+the reorder banks of ``u_engine2`` and ``u_engine3``, which stack under the
+keep-out.
+
+The timing of the static and asynchronous inputs is given below.
+
+==============  ============================================================
+Port            Timing
+==============  ============================================================
+``rst_n``       asynchronous. Its paths to the two reset synchronizers are
+                bounded to 2,352 ps (two ``clk`` periods) with 588 ps
+                outside, and it has no hold or removal check.
+``test_mode``   static. Held at 0 in functional operation and at 1 in
+                shift by case analysis.
+``scan_en``     static in functional operation (held at 0). It reaches
+                every scan flop and clock gate, and has 588 ps outside.
+==============  ============================================================
+
+In the shift mode every port has half the 10 ns shift period outside
+(5,000 ps).
+
+Drivers and loads
+-----------------
+
+Every input is timed as driven by a ``BUFx4_ASAP7_75t_L``, and every output
+as loaded with 5 fF, except the LLR port, which drives 10 fF because it
+crosses the channel to the LDPC decoder. Every port has a buffer inside the
+block, inserted at placement, so no port connects straight to a flop or a
+macro. A driver weaker than ``BUFx4`` or a load above these values must be
+timed again at the SoC level.
+
+Clocks
+======
+
+The two clocks are listed below. They are asynchronous to each other, and
+the SoC must not relate them.
+
+=========  =====  ==========  ========  ============  ============  ==================
+Clock      Edge   Function    Shift     Setup         Hold          Domain
+                                        uncertainty   uncertainty
+=========  =====  ==========  ========  ============  ============  ==================
+``clk``    west   850 MHz     100 MHz   35 ps         8 ps          detector, engines,
+                  (1.176 ns)                                        reorder banks
+``hclk``   south  400 MHz     100 MHz   75 ps         8 ps          AHB slave,
+                  (2.5 ns)                                          registers
+=========  =====  ==========  ========  ============  ============  ==================
+
+Each engine builds its own ``clk`` tree from its clock pin, and the top
+balances the engines' pins, its own registers and the reorder banks against
+the engines' insertion delay. Every path between the domains passes a
+two-stage synchronizer or a held copy behind a handshake, and is bounded to
+one ``clk`` period (1,176 ps) with no hold check. The insertion delay and
+skew of both trees are given in section `Measured figures`_.
+
+Resets
+======
+
+Power-up sequence
+-----------------
+
+The block has one reset per clock domain, both active low. The sequence below
+brings it up from power-on.
+
+1. Start ``clk`` and ``hclk`` with ``rst_n`` and ``hresetn`` low.
+2. Hold ``hresetn`` low for at least one rising edge of ``hclk``, and release
+   it synchronously to ``hclk``. A transfer in the first ``hclk`` cycle after
+   the release is served.
+3. Write TAPS and QUARTER if the reset values (taps 4, 12, 12, 4 and 64
+   windows per quarter) are not wanted.
+4. Hold ``rst_n`` low for at least four ``clk`` cycles with ``clk`` running,
+   and release it. Its release may come at any time, since it is
+   synchronized inside.
+5. Wait for STATUS.LOADED, or for ``smp_ready``. The detector asks the
+   ``hclk`` side for the register values, loads them and only then raises
+   ``smp_ready``. The first beat taken begins a sector.
+
+The load of step 5 passes the ``hclk`` side, so ``hresetn`` must be high
+and ``hclk`` running before the detector can take a beat.
+
+Each reset alone
+----------------
+
+Either reset may be asserted alone at any time, in mid-traffic too. What it
+does is given below. The outcome in every state of the configuration
+handshake is given in the interface specification (section Resets).
+
+============  =================================================================
+Reset         Effect when asserted alone
+============  =================================================================
+``rst_n``     ``smp_ready`` and ``llr_valid`` fall just after the second or
+              third rising ``clk`` edge after the fall, and no transfer
+              completes from the fourth edge on. Every symbol and LLR in
+              flight is discarded, and the sector in progress is lost, so
+              the iteration buffer and the LDPC decoder must resume at a
+              sector boundary. The AHB registers keep their values. After
+              the release the detector reloads the current register values
+              before it takes a beat.
+``hresetn``   The registers return to their reset values and the ``hclk``
+              side of the handshake to idle. A pending apply is withdrawn,
+              or completes whole if the detector was already loading it.
+              The detector keeps running on the configuration that it has
+              loaded, and no LLR is lost.
+============  =================================================================
+
+In test mode ``rst_n`` bypasses both reset synchronizers, because their
+flops are on the scan chains.
+
+Modes and scan
+==============
+
+Modes
+-----
+
+The block has two modes, set by the pins below. Only these two are
+constrained and signed off.
+
+=========  =============  ===========  =========  ======================
+Mode       ``test_mode``  ``scan_en``  ``rst_n``  Clocks
+=========  =============  ===========  =========  ======================
+func       0              0            any        850 MHz and 400 MHz
+shift      1              1            1          100 MHz and 100 MHz
+=========  =============  ===========  =========  ======================
+
+In the shift mode every clock gate is open through its test enable, which is
+``scan_en``. No capture mode (``test_mode`` at 1 and ``scan_en`` at 0) is
+constrained, so the timing of capture cycles rests on the paths of the
+functional mode and has not been checked on its own.
+
+Scan chains
+-----------
+
+Scan is full. Every flop is a multiplexed scan flop (SDFH), the
+synchronizers included, and no chain ends on a synchronizer's first stage.
+The 20 chains are listed below. Chain lengths are in flops.
+
+========  ======  =====================================  =======  =====================
+Chains    Clock   Flops                                  Length   Run
+========  ======  =====================================  =======  =====================
+0 to 15   clk     chain c of ``u_engine<k>`` is          981 or   E7
+                  chain 4k + c                           982
+16 to 18  clk     the top's ``clk`` flops, by x          about    to be confirmed in
+                  position                               708      the final run
+19        hclk    the top's ``hclk`` flops               136      T5
+========  ======  =====================================  =======  =====================
+
+Engine chains 0 and 2 hold 981 flops and chains 1 and 3 hold 982. The top's
+run T5 had 2,124 ``clk`` flops on one chain, which are now split over three,
+so that no top chain is longer than an engine chain. The longest chain sets
+the shift load at 982 cycles, 9.82 us at 100 MHz.
+
+SDFH has only an inverted output, so every stage of a chain inverts and a
+chain of odd length returns its input inverted. The exact order of the cells
+and the inversion between each pair are given in the STIL scan plan of each
+level (section `Hand-off views`_), which the chain stitching writes. The
+top's plan holds chains 16 to 19, and each engine chain is the engine plan's
+chain of the same index within its engine.
+
+Power
+=====
+
+Supply pins
+-----------
+
+The block has one supply (``VDD`` and ``VSS``), 0.7 V nominal, and is signed
+off from 0.63 V to 0.77 V. Its pins are the M9 straps where they reach the
+die edge. The mesh is given below.
+
+=====  ==========  ======  ======  ===========================================
+Layer  Direction   Width   Pitch   Position
+=====  ==========  ======  ======  ===========================================
+M8     horizontal  1.6 um  8 um    VDD centred on multiples of 8 um from the
+                                   die origin, VSS 4 um further on
+M9     vertical    1.6 um  8 um    as M8
+=====  ==========  ======  ======  ===========================================
+
+The pitch is that of one net. Both layers cross the whole die, the keep-out
+included.
+
+Bumps
+-----
+
+The static-drop analysis feeds the block from the lattice of bumps below,
+which the SoC's bump plan must match or improve on. Bump sites are 20 um apart in x and 15 um in y,
+centred on the die, and carry VDD and VSS in a checkerboard, so the bumps of
+one net are 40 um apart in x and 30 um in y. Every pad is 16 um wide and
+covers two M9 straps of its own net, and the analysis feeds each bump at
+four points on those straps, 4 um from its centre in x and y. The centres
+of the pads, for the planned die, are given below.
+
+=====  ==========================  =================================  =====
+Net    x (um)                      y (um)                             Bumps
+=====  ==========================  =================================  =====
+VDD    28, 68, 108, 148            26.94 + 30n, for n from 0 to 13    56
+VSS    8, 48, 88, 128              11.94 + 30n, for n from 0 to 14    60
+=====  ==========================  =================================  =====
+
+The ten pads at x = 128 and 148 um above y = 296 um lie over the keep-out.
+They carry only power, like the mesh under them.
+
+IR-drop shares
+--------------
+
+The static-drop limit of 3% per rail is shared between the levels, because
+their drops add. The shares and the power assumed are given below. The
+supply is taken as ideal at the bump feed points, so any drop in the
+package and the SoC's bumps is outside the 3%.
+
+==============  =====  =================================  ================================
+Level           Share  Fed at                             Power assumed
+==============  =====  =================================  ================================
+``det_top``     2.5%   four points on M9 under each bump  workload activity at 850 MHz,
+                                                          1.5 mW per reorder bank, and
+                                                          each engine's own run
+``det_engine``  0.5%   its M6 supply pins                 workload activity at 850 MHz,
+                                                          2 mW per 64x28 bank and 4 mW
+                                                          per 64x64 register file
+==============  =====  =================================  ================================
+
+The measured drops are in section `Measured figures`_.
+
+Floorplan and keep-out
+======================
+
+The planned die is 159.30 um wide (W) and 443.88 um high (H), derived from
+the engine's outline in the detector specification (section Top-level
+floorplan). The four engines stand as rows from the south, with the sample
+lanes entering their west edges and the LLRs leaving their east edges.
+
+The keep-out is the north-east corner, x from 0.8 W (127.44 um) and y from
+2H/3 (295.92 um), 31.86 um by 147.96 um. The block places nothing in it and
+routes nothing in it on M1 to M7, and none of its pins lies on the keep-out's
+stretch of the die edge. Only the VDD and VSS mesh on M8 and M9 crosses it.
+The monitor is placed there by the SoC, and its wiring must enter from the
+north or the east, because the block leaves no route across its own area on
+M1 to M7.
+
+Note that the hand-off abstract blocks every layer that the block occupies
+over its whole rectangular outline, the keep-out included. An SoC floorplan
+that places the monitor in the keep-out must therefore open the keep-out's
+blockages on M1 to M7 in its copy of the abstract. The block has no rows
+and no grid below M8 there, and the keep-out check of run T5 found no signal
+port and no routed signal shape inside it.
+
+Memories and kit
+================
+
+The block places 32 SRAMs of the ASAP7 platform, listed below.
+
+=============================  ==============================  ======
+Macro                          Use                             Count
+=============================  ==============================  ======
+``fakeram7_64x28``             sample and a priori banks       16
+``fakeregfile_64x64``          forward-metric stores           8
+``fakeram7_64x21``             reorder banks                   8
+=============================  ==============================  ======
+
+The new SRAM release withdraws ``fakeregfile_128x64``. The kit set-up
+script (``kit_setup.sh``, run with ``FLOW_HOME`` set and the target folder as
+its argument) copies the platform without that shape's LEF, Liberty and
+Verilog, and stops if the copy differs from the platform in any other way or
+still names the shape. Every view of the block was made from such a copy, and
+no netlist, DEF or floorplan script names the withdrawn shape. The SoC must
+read the ASAP7 platform from a copy made the same way.
+
+The SRAM Liberty views are typical only (0.7 V, 25 C). The block's timing
+derates cells with a typical view only by 10% instead of 5%, and every
+figure that rests on these views is an estimate.
+
+Hand-off views
+==============
+
+``make handoff`` collects the views below from the final databases and the
+sign-off runs of both levels, and rebuilds none of them. The slow corner
+(``ss``) is SS at 0.63 V and 100 C with maximum RC, and the fast corner
+(``ff``) is FF at 0.77 V and 0 C with minimum RC. The hand-off of the final
+runs has not been made yet.
+
+===========  ======================================  ==============================
+Folder       Files                                   Corners and modes
+===========  ======================================  ==============================
+``gds``      GDS of ``det_top`` and ``det_engine``
+``lef``      abstract of each level, every occupied
+             layer blocked over the outline (at the
+             top the keep-out too, on M1 to M7)
+``lib``      timing model of each level              ``ss`` and ``ff``, func and
+                                                     shift
+``netlist``  netlist of each level, with scan, as
+             its sign-off run wrote it
+``spef``     parasitics of each level                ``ss`` and ``ff``
+``sdc``      constraints of each level, with every   func and shift
+             port delay resolved against the final
+             clock tree
+``scan``     STIL scan plan of each level, written
+             at chain stitching
+``kit``      kit set-up script
+===========  ======================================  ==============================
+
+The timing models carry nominal delays and no source latency, so the SoC
+derates them like any other cell, and the top's models include the engines'
+models of the same mode and corner. The manifest (``manifest.txt``) lists
+every file with its size, the run that made it, the commit and its SHA-256,
+and the record of one read-back of each view by the tool that consumes it
+(OpenSTA, OpenROAD or KLayout), which must be free of errors and warnings.
+The constraints source no file and name no path of the build machine.
+
+Latency and throughput
+======================
+
+The latency bound is 272 ``clk`` cycles from the input handshake of a symbol
+to the output handshake of its LLRs, with ``llr_ready`` held high and no gap
+in ``smp_valid`` inside a sector. The throughput is at least 7.99 bits per
+cycle between the first and last output handshake of back-to-back sectors.
+Both are measured by the testbench's workload run (16 sectors of 512 beats
+on the reset taps) with ``scripts/latency.sh``, which prints the two figures
+and judges them against the locked limits. The results are given below.
+
+===========================  ==========  =======  ============  =================
+Figure                       Bound       RTL      Synthesized   Sign-off netlist
+                                                  netlist
+===========================  ==========  =======  ============  =================
+Worst latency (cycles)       272         269      269           to be measured in
+                                                                the final run
+Throughput (bits per cycle)  7.99        8.0000   8.0000        to be measured in
+                                                                the final run
+===========================  ==========  =======  ============  =================
+
+The RTL and synthesized-netlist figures come from the runs L1 and L2 of the
+run record Workload Latency and Throughput, at commit ``5959ccc``. The
+synthesized netlists have no scan, and netlists are simulated with zero
+delay.
+
+Measured figures
+================
+
+The physical figures of the final runs are listed below with their plan or
+bound. Earlier runs are recorded in the run table.
+
+==============================  ===========  ==================  ====================  ====
+Figure                          Level        Plan or bound       Measured              Run
+==============================  ===========  ==================  ====================  ====
+Die area                        det_engine   at most 10,500 um2  to be measured in
+                                             (9,934.9 planned)   the final run
+Die area                        det_top      at most 74,500 um2  to be measured in
+                                             (70,710 planned)    the final run
+Utilization at placement        det_engine   54% start           to be measured in
+                                                                 the final run
+Utilization with macros         det_top      none                to be measured in
+                                                                 the final run
+``clk`` insertion delay, SS     det_top      none                to be measured in
+(mean at registers)                                              the final run
+``clk`` skew at registers, SS   det_top      none                to be measured in
+                                                                 the final run
+``hclk`` insertion delay, SS    det_top      none                to be measured in
+                                                                 the final run
+``hclk`` skew at registers, SS  det_top      none                to be measured in
+                                                                 the final run
+Setup slack, func, SS           each level   0 ps or more        to be measured in
+                                                                 the final run
+Hold slack, func, FF            each level   0 ps or more        to be measured in
+                                                                 the final run
+Static IR drop, VDD and VSS     det_engine   at most 0.5%        to be measured in
+                                                                 the final run
+Static IR drop, VDD and VSS     det_top      at most 2.5%        to be measured in
+                                                                 the final run
+==============================  ===========  ==================  ====================  ====
+
+Timing, power and IR-drop figures rest on the typical-only SRAM views and are
+estimates.
+
+Not checked
+===========
+
+The items below were not checked, or rest on assumptions that the SoC must
+confirm.
+
+* Every timing figure that involves an SRAM rests on typical-only views and
+  is an estimate, and so are the power figures, which take the SRAM powers
+  assumed in section `IR-drop shares`_ rather than any view.
+* Only the functional and shift modes are timed. No capture mode is
+  constrained, and no test pattern has been generated or simulated beyond
+  the shift of every chain.
+* Netlists are simulated with zero delay. No timing simulation with
+  back-annotated delays was made.
+* The IR-drop analysis is static. Dynamic drop and current density
+  (electromigration) were not judged.
+* The package and bump drop beyond the feed points, and any coupling between
+  the M8 and M9 mesh and the monitor in the keep-out, were not analysed.
+* The platform has no antenna rules, so no antenna check was made.
+* The abstract has not been tried in an SoC floorplan with the monitor in
+  the keep-out.
+* The latency and throughput of the sign-off netlists are not yet measured.

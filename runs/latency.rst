@@ -1,0 +1,99 @@
+================================
+Workload Latency and Throughput
+================================
+
+.. sectnum::
+
+Measurement
+===========
+
+The top level's locked goals hold the worst input-to-output latency at 272
+cycles or less and the throughput at 7.99 bits per cycle or more. The
+testbench's workload run prints both (``FIGURE latency_max_cycles`` and
+``FIGURE throughput_bits_per_cycle``), and the sign-off command takes its
+goal figures from the bench check, which runs on the RTL. Its gate-level
+check (gatesim) runs every bench run on a netlist too, but the top's
+configuration gives the ``det_engine`` macro no model, so the engines stay
+RTL there, and the engine's configuration puts its netlist at
+``dut.u_engine0`` alone. No sign-off check therefore runs the workload on
+the top's netlist with all four engine netlists. ``scripts/latency.sh`` does
+that, in Verilator with cell functions from the kit's typical Liberty and
+zero delay, and judges the two figures against the goals of the locked
+limits. ``make latency-rtl`` runs it on the RTL, and ``make
+latency-netlist`` on the netlists with scan that the sign-off runs of both
+levels write. ``make signoff`` runs the latter after both levels.
+
+Runs
+====
+
+The runs below were made at commit ``5959ccc`` with Verilator 5.046 on up to
+three threads.
+
+====  ===============================================  ==========  ==========
+Run   Design                                           Build       Result
+====  ===============================================  ==========  ==========
+L1    RTL (``make latency-rtl``)                       1.8 min     pass
+L2    synthesized netlists of both levels, no scan     11.3 min    pass
+L3    sign-off netlists of both levels, with scan      not run     not run
+====  ===============================================  ==========  ==========
+
+The netlists of run L2 come from ``flow/synth.tcl`` with the settings of
+each level's make file, run in a separate build folder with its own kit
+copy from ``flow/kit_setup.sh``. The engine has 35,024 cells, as in run E7,
+and the top 9,392. The script took them with::
+
+   scripts/latency.sh build/latency/synth build/synth/det_top.v build/synth/det_engine.v
+
+and printed the lines below.
+
+.. code-block:: text
+
+   FIGURE latency_max_cycles 269
+   FIGURE throughput_bits_per_cycle 8.0000
+   PASS latency netlist: worst latency 269 cycles (at most 272)
+   PASS latency netlist: throughput 8.0000 bits per cycle (at least 7.99)
+   LATENCY PASS netlist
+
+The figures of the three runs are given below.
+
+===========================  ==========  =======  =======  ==============
+Figure                       Bound       L1       L2       L3
+===========================  ==========  =======  =======  ==============
+Worst latency (cycles)       272         269      269      not measured
+Throughput (bits per cycle)  7.99        8.0000   8.0000   not measured
+Bench cycles                             8613     8613     not measured
+===========================  ==========  =======  =======  ==============
+
+The synthesized netlists take the same 8,613 cycles as the RTL, and the
+worst latency stays 3 cycles under the bound. The sign-off netlists did not exist
+when these runs were made, so run L3 is still to be made with ``make
+latency-netlist``.
+
+Failures seen
+=============
+
+The script was seen to fail on three bad inputs, with the lines below.
+
+.. code-block:: text
+
+   FAIL latency: cannot read build/synth/none.v
+   FAIL latency: no model for BUFx2_ASAP7_75t_Q
+   FAIL latency: netlist cells without a model in build/latency/bad_cell
+   FAIL latency rtl: worst latency 269 cycles (at most 268)
+   FAIL latency rtl: throughput 8.0000 bits per cycle (at least 8.01)
+   LATENCY FAIL rtl
+
+The first is a missing netlist, the second a top netlist in which every
+``BUFx2_ASAP7_75t_L`` was renamed to a cell that the kit does not have, and
+the third the RTL judged against a copy of the limits with the bounds
+tightened to 268 cycles and 8.01 bits per cycle (``LATENCY_LIMITS``). Each
+run ended with status 1 and no pass line.
+
+Not checked
+===========
+
+Every run starts from the simulator's default state of all zeros, not from
+the random starts of the sign-off gate-level check. Zero delay leaves clock
+skew and path delays out, which the sign-off timing checks cover. The
+synthesized netlists have no scan flops, so run L2 says nothing about the
+scan insertion, and run L3 on the sign-off netlists is not yet made.
