@@ -6,8 +6,9 @@
 # -----------------------------------------------------------------------------
 # Plan by design
 # -----------------------------------------------------------------------------
-# Placed standard-cell utilization in percent, over the core less the macros
-set plan(det_engine,utilization) {50 72}
+# Standard-cell utilization in percent at the floorplan checkpoint, over the
+# core less the macros
+set plan(det_engine,utilization) {53 55}
 
 # Port sides, by edge of the die
 set plan(det_engine,pins) {
@@ -26,8 +27,8 @@ set plan(det_engine,macros) {
 set plan(det_engine,max_layer)    M6
 set plan(det_engine,supply_layer) M6
 
-# Scan chains: clock, input ports, output ports
-set plan(det_engine,chains) {clk scan_in* scan_out*}
+# Scan chains by clock, each from scan_in[k] to scan_out[k]
+set plan(det_engine,chains) {clk {0 1 2 3}}
 
 # Largest share of SLVT cells in percent
 set plan(det_engine,slvt) 28
@@ -37,7 +38,7 @@ set plan(det_top,utilization) {3 25}
 
 # The first side that matches a port wins.
 set plan(det_top,pins) {
-    bottom {h* scan_in?17? scan_out?17?}
+    bottom {h* scan_in?19? scan_out?19?}
     left   {clk rst_n test_mode scan_en smp_* scan_in* scan_out*}
     right  {llr_*}
 }
@@ -53,17 +54,22 @@ set plan(det_top,macros) {
 set plan(det_top,max_layer)    M7
 set plan(det_top,supply_layer) M9
 
-# The top's own chains: chains 16 to 18 on clk and chain 19 on hclk. The engines'
-# chains pass through and are checked at the engine's level.
-set plan(det_top,chains) {clk scan_in?1[6-9]? scan_out?1[6-9]?}
+# The top's own chains. The engines' chains 0 to 15 pass through and are
+# checked at the engine's level.
+set plan(det_top,chains) {
+    clk  {16 17 18}
+    hclk {19}
+}
 
 set plan(det_top,slvt) 28
 
-# Keep-out in the north-east corner as fractions of the die, engine rows and
-# the widest plain channel in um
+# Keep-out in the north-east corner as fractions of the die, engine rows from
+# the south, the widest plain channel in um, and the engine whose upper half
+# faces the keep-out
 set plan(det_top,keepout) [list 0.8 [expr {2.0 / 3}]]
 set plan(det_top,engines) {u_engine0 u_engine1 u_engine2 u_engine3}
 set plan(det_top,channel) 12.0
+set plan(det_top,beside)  u_engine2
 
 # -----------------------------------------------------------------------------
 # Rule reporting
@@ -140,28 +146,65 @@ set core [$block getCoreArea]
 # -----------------------------------------------------------------------------
 # Utilization
 # -----------------------------------------------------------------------------
+# Judged on the floorplan checkpoint, which holds the synthesized cells with
+# the scan flops swapped in and nothing buffered yet. Taps and end caps are
+# left out, as they are when the floorplan stage sizes the outline. The
+# checkpoint is opened in a database of its own beside the one under test.
+proc physical_only {master} {
+    regexp {^(CORE_WELLTAP|CORE_SPACER|ENDCAP)} [$master getType]
+}
+
 rule utilization {
+    set path [setting FLOW_FLOORPLAN]
+    if {![file readable $path]} {
+        error "cannot read $path"
+    }
+    set floorplan_db [odb::dbDatabase_create]
+    odb::read_db $floorplan_db $path
+    set chip [$floorplan_db getChip]
+    if {$chip eq "NULL" || [$chip getBlock] eq "NULL"} {
+        error "$path holds no block"
+    }
+    set floorplan [$chip getBlock]
+    if {[$floorplan getName] ne $design} {
+        error "$path holds [$floorplan getName], not $design"
+    }
+    set floorplan_dbu [$floorplan getDbUnitsPerMicron]
+    set floorplan_die [$floorplan getDieArea]
+    foreach edge {xMin yMin xMax yMax} {
+        if {[$floorplan_die $edge] * $dbu != [$die $edge] * $floorplan_dbu} {
+            error "$path has another die than [setting FLOW_INPUT]"
+        }
+    }
+
     set cell_area 0.0
     set macro_area 0.0
-    set unplaced 0
-    foreach inst [$block getInsts] {
+    set scale [expr {double($floorplan_dbu) * $floorplan_dbu}]
+    foreach inst [$floorplan getInsts] {
         set master [$inst getMaster]
-        set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+        set area [expr {[$master getWidth] * double([$master getHeight]) / $scale}]
         if {[$master isBlock]} {
             set macro_area [expr {$macro_area + $area}]
-        } elseif {[$master getType] ni {CORE_SPACER}} {
+        } elseif {![physical_only $master]} {
             set cell_area [expr {$cell_area + $area}]
         }
+    }
+    set floorplan_core [$floorplan getCoreArea]
+    set core_area [expr {[$floorplan_core dx] * double([$floorplan_core dy]) / $scale}]
+    odb::dbDatabase_destroy $floorplan_db
+
+    set unplaced 0
+    foreach inst [$block getInsts] {
         if {![$inst isPlaced]} {
             incr unplaced
         }
     }
-    set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
+
     set percent [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
     lassign $plan($design,utilization) low high
     verdict utilization [expr {$percent >= $low && $percent <= $high && !$unplaced}] \
-        [format "%.1f%% of %.0f um2 outside the macros (plan %s to %s%%), %d unplaced" \
-            $percent [expr {$core_area - $macro_area}] $low $high $unplaced]
+        [format "%.1f%% at the floorplan, %.1f um2 of cells in %.1f um2 outside the macros (plan %s to %s%%), %d unplaced" \
+            $percent $cell_area [expr {$core_area - $macro_area}] $low $high $unplaced]
 }
 
 # -----------------------------------------------------------------------------
@@ -347,57 +390,156 @@ proc buffered_loads {net} {
     return $loads
 }
 
+# Scan flops behind a clock port, through buffers, inverters and clock gates
+proc clock_sinks {port} {
+    set term [$::block findBTerm $port]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+        error "no clock port $port"
+    }
+    set sinks [dict create]
+    set seen [dict create]
+    set queue [list [$term getNet]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match SDFH* $master] && $pin eq "CLK"} {
+                dict set sinks [$inst getName] 1
+            } elseif {[regexp {^(BUF|CKBUF|HB|INV|CKINV)} $master] || ([string match ICG* $master] && $pin eq "CLK")} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend queue [$out getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $sinks
+}
+
+# Chains as stitched, from the STIL plan that the stitching stage writes:
+# scan input port -> {output port, clock port, cells in shift order}
+proc stitched_chains {path} {
+    set channel [open $path r]
+    set text [read $channel]
+    close $channel
+    set chains [dict create]
+    foreach {all body} [regexp -all -inline {ScanChain\s+"[^"]*"\s*\{([^\}]*)\}} $text] {
+        set fields {}
+        foreach key {ScanIn ScanOut ScanMasterClock ScanLength} {
+            if {![regexp "$key\\s+\"?(\[^\";\]+)\"?\\s*;" $body -> value]} {
+                error "$path: a chain has no $key"
+            }
+            lappend fields $value
+        }
+        lassign $fields in_port out_port clock length
+        if {![regexp {ScanCells(.*);} $body -> cells]} {
+            error "$path: chain $in_port has no ScanCells"
+        }
+        set names [lmap {all name} [regexp -all -inline {"([^"]+)"} $cells] {set name}]
+        if {[llength $names] != $length} {
+            error "$path: chain $in_port lists [llength $names] cells, ScanLength $length"
+        }
+        dict set chains $in_port [list $out_port $clock $names]
+    }
+    return $chains
+}
+
 rule chains {
-    lassign $plan($design,chains) clock in_pattern out_pattern
+    set stitched [stitched_chains [setting FLOW_REPORTS]/scan_plan.stil]
     set scan_flops 0
     foreach inst [$block getInsts] {
         if {[string match SDFH* [[$inst getMaster] getName]]} {
             incr scan_flops
         }
     }
+
     set on_chains 0
     set faults {}
     set lengths {}
-    foreach term [$block getBTerms] {
-        if {![string match $in_pattern [$term getName]]} continue
-        set net [$term getNet]
-        set length 0
-        set ended 0
-        set seen [dict create]
-        while {$net ne "NULL"} {
-            set next ""
-            foreach load [buffered_loads $net] {
-                lassign $load pin inst
-                if {$inst eq "" && [string match $out_pattern $pin]} {
-                    set ended 1
-                }
-                if {$inst ne "" && $pin eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
-                    if {$next ne ""} {
-                        lappend faults "[$net getName] feeds two scan inputs"
+    foreach {clock numbers} $plan($design,chains) {
+        set sinks [clock_sinks $clock]
+        foreach k $numbers {
+            set in_port "scan_in\[$k\]"
+            set out_port "scan_out\[$k\]"
+            set term [$block findBTerm $in_port]
+            if {$term eq "NULL"} {
+                lappend faults "no port $in_port"
+                continue
+            }
+
+            # Trace from the input port through each flop's SI and QN
+            set names {}
+            set net [$term getNet]
+            set ended 0
+            set seen [dict create]
+            while {$net ne "NULL"} {
+                set next ""
+                foreach load [buffered_loads $net] {
+                    lassign $load pin inst
+                    if {$inst eq "" && $pin eq $out_port} {
+                        set ended 1
                     }
-                    set next $inst
+                    if {$inst ne "" && $pin eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
+                        if {$next ne ""} {
+                            lappend faults "[$net getName] feeds two scan inputs"
+                        }
+                        set next $inst
+                    }
                 }
+                if {$next eq ""} break
+                set ended 0
+                if {[dict exists $seen [$next getName]]} {
+                    lappend faults "loop at [$next getName]"
+                    break
+                }
+                dict set seen [$next getName] 1
+                lappend names [$next getName]
+                set net [[$next findITerm QN] getNet]
             }
-            if {$next eq ""} break
-            if {[dict exists $seen [$next getName]]} {
-                lappend faults "loop at [$next getName]"
-                break
+            if {!$ended} {
+                lappend faults "$in_port does not end at $out_port"
             }
-            dict set seen [$next getName] 1
-            incr length
-            set net [[$next findITerm QN] getNet]
+
+            # Every flop on the chain's clock
+            set foreign [lmap name $names {expr {[dict exists $sinks $name] ? [continue] : $name}}]
+            if {[llength $foreign]} {
+                lappend faults "[llength $foreign] flops of chain $k not on $clock, first [lindex $foreign 0]"
+            }
+
+            # The order stitched
+            if {![dict exists $stitched $in_port]} {
+                lappend faults "chain $k is not in the scan plan"
+            } else {
+                lassign [dict get $stitched $in_port] planned_out planned_clock planned_names
+                if {$planned_out ne $out_port || $planned_clock ne $clock} {
+                    lappend faults "chain $k is planned to $planned_out on $planned_clock"
+                }
+                set position 0
+                while {$position < [llength $names] && $position < [llength $planned_names] &&
+                       [lindex $names $position] eq [lindex $planned_names $position]} {
+                    incr position
+                }
+                if {$position < [llength $names] || $position < [llength $planned_names]} {
+                    lappend faults "chain $k leaves the scan plan at stage $position"
+                }
+                dict unset stitched $in_port
+            }
+            lappend lengths "$k $clock [llength $names]"
+            incr on_chains [llength $names]
         }
-        if {!$ended} {
-            lappend faults "[$term getName] reaches no scan output"
-        }
-        lappend lengths $length
-        incr on_chains $length
     }
-    if {![llength $lengths]} {
-        lappend faults "no scan inputs"
+    foreach in_port [dict keys $stitched] {
+        lappend faults "$in_port is in the scan plan but not in the floorplan plan"
     }
     verdict chains [expr {![llength $faults] && $on_chains == $scan_flops && $scan_flops}] \
-        "[llength $lengths] chains of [join $lengths {, }] flops, $on_chains of $scan_flops scan flops on chains [lrange $faults 0 3]"
+        "[llength $lengths] chains ([join $lengths {, }]), $on_chains of $scan_flops scan flops on chains, checked against the scan plan, [llength $faults] faults [lrange $faults 0 3]"
 }
 
 # -----------------------------------------------------------------------------
@@ -409,7 +551,7 @@ rule slvt {
     foreach inst [$block getInsts] {
         set name [[$inst getMaster] getName]
         if {![regexp {_ASAP7_75t_(L|R|SL)$} $name -> vt]} continue
-        if {[string match TAPCELL* $name]} continue
+        if {[physical_only [$inst getMaster]] || [string match TAPCELL* $name]} continue
         incr cells
         if {$vt eq "SL"} {
             incr slvt
@@ -484,6 +626,7 @@ if {[info exists plan($design,keepout)]} {
 # -----------------------------------------------------------------------------
 # The engines stand in one column, south to north in the planned order, with
 # plain channels between them and beside the keep-out no wider than planned.
+# The upper engine and the upper half of the one below it face the keep-out.
 if {[info exists plan($design,engines)]} {
     rule engine_rows {
         set faults {}
@@ -516,6 +659,20 @@ if {[info exists plan($design,engines)]} {
             lappend channels [format "east %.2f" [expr {$east / double($dbu)}]]
             if {$east <= 0 || $east > $widest} {
                 lappend faults "east channel is [format %.2f [expr {$east / double($dbu)}]] um"
+            }
+        }
+
+        # The keep-out starts beside the upper half of one engine.
+        set beside [$block findInst $plan($design,beside)]
+        if {$beside eq "NULL"} {
+            lappend faults "no $plan($design,beside)"
+        } else {
+            set box [$beside getBBox]
+            set keepout_y [expr {round([$die yMin] + [lindex $plan($design,keepout) 1] * [$die dy])}]
+            if {2 * $keepout_y < [$box yMin] + [$box yMax] || $keepout_y >= [$box yMax]} {
+                lappend faults [format "keep-out starts at y = %.2f um, beside no upper half of %s (%.2f to %.2f um)" \
+                    [expr {$keepout_y / double($dbu)}] $plan($design,beside) \
+                    [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
             }
         }
         verdict engine_rows [expr {![llength $faults]}] \
