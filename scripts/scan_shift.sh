@@ -4,21 +4,30 @@
 # Scan shift simulation of one level's chains
 # =============================================================================
 
-# At the top, BLOCK_DIR is the output folder of the engine's own run. Its
-# netlist stands in for every det_engine macro, and its chain table gives the
-# length of each chain that passes through an engine.
+# PLAN is the STIL scan plan that stitching wrote for the database's level.
+# At the top, BLOCK_DIR is the output folder of the engine's own run, whose
+# netlist stands in for every det_engine macro, and BLOCK_PLAN the engine's
+# scan plan, which gives the cells of every chain that passes through one.
 
 set -uo pipefail
 
+log=/dev/null
+
+say() {
+    echo "$*" | tee -a "$log"
+}
+
 fail() {
-    echo "FAIL scan_shift: $*"
+    say "FAIL scan_shift: $*"
     exit 1
 }
 
-[[ $# -eq 2 || $# -eq 3 ]] || fail "usage: $0 DATABASE OUTPUT_DIR [BLOCK_DIR]"
+[[ $# -eq 3 || $# -eq 5 ]] || fail "usage: $0 DATABASE PLAN OUTPUT_DIR [BLOCK_DIR BLOCK_PLAN]"
 database=$1
-out_dir=$2
-block_dir=${3:-}
+plan=$2
+out_dir=$3
+block_dir=${4:-}
+block_plan=${5:-}
 
 KIT_DIR=${KIT_DIR:-build/kit/asap7}
 OPENROAD=${OPENROAD:-openroad}
@@ -31,25 +40,33 @@ for tool in "$OPENROAD" "$YOSYS" "$VERILATOR"; do
     command -v "$tool" > /dev/null || fail "$tool is not installed"
 done
 [[ -r $database ]] || fail "cannot read $database"
+[[ -r $plan ]] || fail "cannot read the scan plan $plan"
 if [[ -n $block_dir ]]; then
-    for file in netlist.v physical.v chains.txt; do
+    for file in netlist.v physical.v; do
         [[ -r $block_dir/$file ]] || fail "cannot read $block_dir/$file; run the engine's shift first"
     done
+    [[ -r $block_plan ]] || fail "cannot read the block's scan plan $block_plan"
 fi
 [[ $out_dir == build/?* ]] || fail "the output folder $out_dir is not under build/"
 rm -rf "$out_dir"
 mkdir -p "$out_dir"
+log=$out_dir/shift.log
+: > "$log"
 
 # -----------------------------------------------------------------------------
-# Netlist and chain table
+# Netlist and chains against the plan
 # -----------------------------------------------------------------------------
-SCAN_DB=$database SCAN_DIR=$out_dir SCAN_BLOCK_TABLE=${block_dir:+$block_dir/chains.txt} \
+# Trace faults do not stop the run, so the bench shows them as well.
+SCAN_DB=$database SCAN_DIR=$out_dir SCAN_PLAN=$plan SCAN_BLOCK_PLAN=$block_plan \
     timeout 600 "$OPENROAD" -no_init -no_splash -exit -threads 1 scripts/scan_shift.tcl \
     > "$out_dir/netlist.log" 2>&1
 status=$?
-grep '^FAIL' "$out_dir/netlist.log"
+grep -E '^(PASS|FAIL)' "$out_dir/netlist.log" | tee -a "$log"
 [[ $status -eq 0 ]] || fail "netlist step ended with status $status (log $out_dir/netlist.log)"
-for file in netlist.v physical.v chains.txt chains.svh dut.svh; do
+grep -q '^scan_shift: .* bench files in ' "$out_dir/netlist.log" \
+    || fail "netlist step gave no summary (log $out_dir/netlist.log)"
+trace_faults=$(grep -c '^FAIL' "$out_dir/netlist.log")
+for file in netlist.v physical.v chains.svh cells.svh dut.svh; do
     [[ -s $out_dir/$file ]] || fail "netlist step wrote no $file"
 done
 
@@ -113,10 +130,21 @@ timeout 1200 "$VERILATOR" --binary --timing -j "$THREADS" --top-module scan_shif
     "${sources[@]}" > "$out_dir/build.log" 2>&1 \
     || fail "verilator could not build the bench (log $out_dir/build.log)"
 
-timeout 900 "$out_dir/obj/scan_shift" > "$out_dir/shift.log" 2>&1
+timeout 900 "$out_dir/obj/scan_shift" > "$out_dir/bench.log" 2>&1
 status=$?
-cat "$out_dir/shift.log"
+tee -a "$log" < "$out_dir/bench.log"
 [[ $status -eq 0 ]] || fail "simulation ended with status $status"
-grep -q '^FAIL' "$out_dir/shift.log" && exit 1
-grep -q '^SCAN PASS' "$out_dir/shift.log" || fail "no verdict in $out_dir/shift.log"
+grep -q '^SHIFT PASS' "$out_dir/bench.log" || grep -q '^FAIL' "$out_dir/bench.log" \
+    || fail "no verdict in $out_dir/bench.log"
+
+# -----------------------------------------------------------------------------
+# Verdict
+# -----------------------------------------------------------------------------
+design=$(sed -n 's/^scan_shift: \([A-Za-z0-9_]*\), .*/\1/p' "$out_dir/netlist.log")
+chains=$(grep -c '^PASS trace chain' "$out_dir/netlist.log")
+if [[ $trace_faults -gt 0 ]]; then
+    fail "the traced chains of $design differ from the plan $plan"
+fi
+grep -q '^FAIL' "$out_dir/bench.log" && exit 1
+say "SCAN PASS $design: $chains chains in planned order"
 exit 0

@@ -1,6 +1,6 @@
 # =============================================================================
 # scan_shift.tcl
-# Scan netlist, chain table and bench hookup by odb
+# Scan chains against the stitching plan, and bench hookup
 # =============================================================================
 
 proc setting {name} {
@@ -19,8 +19,9 @@ proc fail {message} {
 # Database and netlist
 # -----------------------------------------------------------------------------
 if {[catch {
-    set database [setting SCAN_DB]
-    set out_dir  [setting SCAN_DIR]
+    set database  [setting SCAN_DB]
+    set out_dir   [setting SCAN_DIR]
+    set plan_path [setting SCAN_PLAN]
     if {![file readable $database]} {
         error "cannot read $database"
     }
@@ -35,6 +36,10 @@ if {[catch {
     fail $message
 }
 set design [$block getName]
+set block_plan_path ""
+if {[info exists ::env(SCAN_BLOCK_PLAN)]} {
+    set block_plan_path $::env(SCAN_BLOCK_PLAN)
+}
 
 # Taps and other cells without a signal pin get empty modules.
 set physical [dict create]
@@ -58,25 +63,228 @@ foreach name [lsort [dict keys $physical]] {
 }
 close $channel
 
-# Chains of a hardened block, from the table that this script wrote at the
-# block's own level, by scan input pin
-set block_chains [dict create]
-if {[info exists ::env(SCAN_BLOCK_TABLE)] && $::env(SCAN_BLOCK_TABLE) ne ""} {
-    if {[catch {open $::env(SCAN_BLOCK_TABLE) r} channel]} {
-        fail "cannot read $::env(SCAN_BLOCK_TABLE)"
+# -----------------------------------------------------------------------------
+# Scan plan
+# -----------------------------------------------------------------------------
+# The ScanStructures block of STIL as the stitching step writes it. Each
+# chain becomes a dict: in, out, enable, clock, cells, and marks, where mark
+# i counts the "!" ahead of cell i and the last mark those after the last
+# cell. Anything else in the block stops the check.
+proc plan_tokens {path} {
+    if {[catch {open $path r} channel]} {
+        fail "cannot read the scan plan $path"
     }
-    foreach line [split [read $channel] "\n"] {
-        if {[regexp {^\s*(#|$)} $line]} continue
-        if {![regexp {^chain\s+(\d+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\d+)\s+(\d+)\s+(\d+)$} $line \
-                -> index in_port out_port clock length inversions flops]} {
-            fail "unparsed line in $::env(SCAN_BLOCK_TABLE): $line"
-        }
-        dict set block_chains $in_port [list $out_port $length $inversions $clock $flops]
-    }
+    set text [read $channel]
     close $channel
-    if {![dict size $block_chains]} {
-        fail "$::env(SCAN_BLOCK_TABLE) holds no chain"
+    regsub -all -line {//.*$} $text {} text
+    set tokens {}
+    foreach {whole quoted word} [regexp -all -inline {"([^"]*)"|([{};!]|[^\s{};!"]+)} $text] {
+        if {[string index $whole 0] eq "\""} {
+            lappend tokens [list string $quoted]
+        } else {
+            lappend tokens [list word $word]
+        }
     }
+    return $tokens
+}
+
+proc read_plan {path} {
+    set tokens [plan_tokens $path]
+    set count  [llength $tokens]
+    set index  0
+    set chains {}
+    set unparsed "$path: unparsed scan plan"
+
+    # Header and the start of ScanStructures
+    if {[lrange $tokens 0 1] ne {{word STIL} {word 1.0}} || [lindex $tokens 2 1] ne ";"} {
+        fail "$path does not start with STIL 1.0"
+    }
+    set index 3
+    while {$index < $count && [lindex $tokens $index 1] ne "ScanStructures"} {
+        incr index
+    }
+    if {$index >= $count} {
+        fail "$path holds no ScanStructures block"
+    }
+    incr index
+    if {[lindex $tokens $index 0] eq "string"} {
+        incr index
+    }
+    if {[lindex $tokens $index 1] ne "\{"} {
+        fail "$unparsed at ScanStructures"
+    }
+    incr index
+
+    # Chains
+    while {$index < $count && [lindex $tokens $index 1] ne "\}"} {
+        lassign [lindex $tokens $index] kind word
+        if {$word ne "ScanChain" || [lindex $tokens $index+1 0] ne "string" || [lindex $tokens $index+2 1] ne "\{"} {
+            fail "$unparsed at token $index ($word)"
+        }
+        set name [lindex $tokens $index+1 1]
+        set chain [dict create name $name cells {} marks {0}]
+        set index [expr {$index + 3}]
+        while {$index < $count && [lindex $tokens $index 1] ne "\}"} {
+            set keyword [lindex $tokens $index 1]
+            switch $keyword {
+                ScanLength {
+                    set value [lindex $tokens $index+1 1]
+                    if {![string is digit -strict $value] || [lindex $tokens $index+2 1] ne ";"} {
+                        fail "$unparsed in ScanLength of $name"
+                    }
+                    dict set chain length $value
+                    incr index 3
+                }
+                ScanIn - ScanOut - ScanEnable - ScanMasterClock {
+                    if {[lindex $tokens $index+1 0] ne "string" || [lindex $tokens $index+2 1] ne ";"} {
+                        fail "$unparsed in $keyword of $name"
+                    }
+                    set key [dict get {ScanIn in ScanOut out ScanEnable enable ScanMasterClock clock} $keyword]
+                    dict set chain $key [lindex $tokens $index+1 1]
+                    incr index 3
+                }
+                ScanCells {
+                    incr index
+                    set cells {}
+                    set marks {0}
+                    while {$index < $count && [lindex $tokens $index 1] ne ";"} {
+                        lassign [lindex $tokens $index] kind value
+                        if {$kind eq "string"} {
+                            lappend cells [list "" $value]
+                            lappend marks 0
+                        } elseif {$value eq "!"} {
+                            lset marks end [expr {[lindex $marks end] + 1}]
+                        } else {
+                            fail "$unparsed in ScanCells of $name ($value)"
+                        }
+                        incr index
+                    }
+                    dict set chain cells $cells
+                    dict set chain marks $marks
+                    incr index
+                }
+                default {
+                    fail "$unparsed in chain $name ($keyword)"
+                }
+            }
+        }
+        if {$index >= $count} {
+            fail "$unparsed, chain $name is not closed"
+        }
+        incr index
+        foreach key {length in out enable clock} {
+            if {![dict exists $chain $key]} {
+                fail "$path: chain $name has no [dict get {length ScanLength in ScanIn out ScanOut enable ScanEnable clock ScanMasterClock} $key]"
+            }
+        }
+        if {[dict get $chain length] != [llength [dict get $chain cells]]} {
+            fail "$path: chain $name has ScanLength [dict get $chain length] but [llength [dict get $chain cells]] cells"
+        }
+        lappend chains $chain
+    }
+    if {$index >= $count} {
+        fail "$unparsed, ScanStructures is not closed"
+    }
+    if {![llength $chains]} {
+        fail "$path holds no scan chain"
+    }
+    return $chains
+}
+
+proc chain_index {port} {
+    if {![regexp {^scan_in\[(\d+)\]$} $port -> index]} {
+        fail "scan input $port is not a bit of scan_in"
+    }
+    return $index
+}
+
+proc cell_label {cell} {
+    lassign $cell prefix name
+    if {$prefix eq ""} {
+        return $name
+    }
+    return $prefix/$name
+}
+
+# Planned chains of this level by scan input
+set plan [dict create]
+foreach chain [read_plan $plan_path] {
+    dict set plan [dict get $chain in] $chain
+}
+
+# Hardened blocks with scan chains, as opposed to SRAM macros
+proc scan_blocks {block} {
+    set names {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] && [llength [lsearch -all -glob [lmap mterm [$master getMTerms] {$mterm getName}] scan_in*]]} {
+            lappend names [$inst getName]
+        }
+    }
+    return $names
+}
+
+# Chains through hardened blocks. Block instance k in name order carries
+# chains k*C to k*C+C-1 of this level, chain c of the block being chain
+# k*C+c here, where C is the block's chain count. Its cells are those of the
+# block's own plan under the instance name.
+set block_plan [dict create]
+if {$block_plan_path ne ""} {
+    foreach chain [read_plan $block_plan_path] {
+        dict set block_plan [dict get $chain in] $chain
+    }
+    set block_insts [scan_blocks $block]
+    if {![llength $block_insts]} {
+        fail "$design holds no block with scan chains for $block_plan_path"
+    }
+    set per_block [dict size $block_plan]
+    set position 0
+    foreach inst_name [lsort -dictionary $block_insts] {
+        dict for {block_in chain} $block_plan {
+            set index [expr {$position * $per_block + [chain_index $block_in]}]
+            set in_port "scan_in\[$index\]"
+            if {[dict exists $plan $in_port]} {
+                fail "$in_port is planned at this level and in $inst_name"
+            }
+            if {![regexp {^scan_out\[(\d+)\]$} [dict get $chain out] -> out_bit]} {
+                fail "$block_plan_path: chain $block_in ends at [dict get $chain out]"
+            }
+            dict set chain name  $in_port
+            dict set chain in    $in_port
+            dict set chain out   "scan_out\[[expr {$position * $per_block + $out_bit}]\]"
+            dict set chain cells [lmap cell [dict get $chain cells] {list $inst_name [lindex $cell 1]}]
+            dict set plan $in_port $chain
+        }
+        incr position
+    }
+} elseif {[llength [scan_blocks $block]]} {
+    fail "$design holds blocks with scan chains but no block plan is given"
+}
+
+# Chain numbers must run from 0 without a gap for the bench.
+set indices [lsort -integer [lmap port [dict keys $plan] {chain_index $port}]]
+for {set index 0} {$index < [llength $indices]} {incr index} {
+    if {[lindex $indices $index] != $index} {
+        fail "planned chains are not numbered 0 to [expr {[llength $indices] - 1}] ($indices)"
+    }
+}
+
+# Every planned cell of this level must exist for the bench to observe it.
+set faults {}
+set missing 0
+dict for {in_port chain} $plan {
+    foreach cell [dict get $chain cells] {
+        lassign $cell prefix name
+        if {$prefix eq "" && [$block findInst $name] eq "NULL"} {
+            if {!$missing} {
+                lappend faults "planned cell $name of chain $in_port is not in $design"
+            }
+            incr missing
+        }
+    }
+}
+if {$missing > 1} {
+    lappend faults "$missing planned cells are not in $design"
 }
 
 # -----------------------------------------------------------------------------
@@ -129,13 +337,20 @@ proc next_stages {net} {
     return $found
 }
 
-# Port that clocks a pin, back through buffers, inverters and clock gates
-proc clock_port {iterm} {
+# Input port behind a pin, back through buffers and inverters, and through
+# clock gates when gates is set, as {port inversions}; empty when the pin
+# reaches none.
+proc source_port {iterm gates} {
     set net [$iterm getNet]
+    set inversions 0
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        if {[dict exists $::source_cache $gates [$net getName]]} {
+            lassign [dict get $::source_cache $gates [$net getName]] port step
+            return [list $port [expr {$inversions + $step}]]
+        }
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "INPUT"} {
-                return [$bterm getName]
+                return [list [$bterm getName] $inversions]
             }
         }
         set driver ""
@@ -147,106 +362,219 @@ proc clock_port {iterm} {
         if {$driver eq ""} break
         set inst   [$driver getInst]
         set master [[$inst getMaster] getName]
-        if {[string match ICG* $master]} {
+        if {$gates && [string match ICG* $master]} {
             set net [[$inst findITerm CLK] getNet]
         } elseif {[is_buffer $master] || [is_inverter $master]} {
+            incr inversions [is_inverter $master]
             set net [[$inst findITerm A] getNet]
         } else {
             break
         }
     }
-    error "no clock port behind [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    return {}
 }
 
-# Scan ports in bit order
-set in_ports {}
-foreach bterm [$block getBTerms] {
-    if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> bit]} {
-        lappend in_ports [list $bit $bterm]
+# Same, cached by the pin's net, since every flop of a chain shares its
+# clock and enable trees.
+set ::source_cache [dict create 0 {} 1 {}]
+proc driving_port {iterm gates} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return {}
     }
-}
-set in_ports [lsort -integer -index 0 $in_ports]
-if {![llength $in_ports]} {
-    fail "$design has no scan_in port"
+    set found [source_port $iterm $gates]
+    if {[llength $found]} {
+        dict set ::source_cache $gates [$net getName] $found
+    }
+    return $found
 }
 
-set chains {}
-set faults {}
-set total_flops 0
-foreach item $in_ports {
-    lassign $item index in_term
+# Clock and enable of one scan stage against the plan. A pin that reaches no
+# port is a fault, so an open clock is reported, not raised.
+proc stage_sources {label clock_pin enable_pin chain} {
+    set faults {}
+    set clock [driving_port $clock_pin 1]
+    if {![llength $clock]} {
+        lappend faults "no clock port behind $label/[[$clock_pin getMTerm] getName]"
+    } elseif {[lindex $clock 0] ne [dict get $chain clock]} {
+        lappend faults "$label is clocked from [lindex $clock 0], planned [dict get $chain clock]"
+    }
+    set enable [driving_port $enable_pin 0]
+    if {![llength $enable]} {
+        lappend faults "no input port behind $label/[[$enable_pin getMTerm] getName]"
+    } elseif {[lindex $enable 0] ne [dict get $chain enable] || [lindex $enable 1] % 2} {
+        lappend faults "$label/[[$enable_pin getMTerm] getName] is driven from [lindex $enable 0][expr {[lindex $enable 1] % 2 ? { inverted} : {}}], planned [dict get $chain enable]"
+    }
+    return $faults
+}
+
+# Follows one chain from its scan input port. Returns a dict in the form of
+# a planned chain (out, cells, marks), the faults of the chain itself and
+# those of its clock and enable pins.
+proc trace {in_term chain} {
+    set traced [dict create out "" cells {} marks {0}]
+    set faults {}
+    set sources {}
     set net [$in_term getNet]
-    set length 0
-    set flops 0
-    set inversions 0
-    set clock ""
-    set out_port ""
     set visited [dict create]
-    while {$net ne "NULL" && $out_port eq ""} {
+    set name [$in_term getName]
+    while {$net ne "NULL"} {
         set stages [next_stages $net]
         if {[llength $stages] != 1} {
-            lappend faults "[$in_term getName]: net [$net getName] reaches [llength $stages] scan stages"
+            lappend faults "chain $name: net [$net getName] after [llength [dict get $traced cells]] cells reaches [llength $stages] scan stages"
             break
         }
         lassign [lindex $stages 0] kind object step
-        incr inversions $step
-        switch $kind {
-            port {
-                set out_port [$object getName]
+        set marks [dict get $traced marks]
+        lset marks end [expr {[lindex $marks end] + $step}]
+        dict set traced marks $marks
+        if {$kind eq "port"} {
+            dict set traced out [$object getName]
+            break
+        }
+        if {$kind eq "flop"} {
+            set label [$object getName]
+            if {[dict exists $visited $label]} {
+                lappend faults "chain $name: loop at $label"
+                break
             }
-            flop {
-                if {[dict exists $visited [$object getName]]} {
-                    lappend faults "[$in_term getName]: loop at [$object getName]"
-                    break
-                }
-                dict set visited [$object getName] 1
-                set flop_clock [clock_port [$object findITerm CLK]]
-                if {$clock eq ""} {
-                    set clock $flop_clock
-                } elseif {$clock ne $flop_clock} {
-                    lappend faults "[$in_term getName]: [$object getName] is on $flop_clock, the chain on $clock"
-                }
-                incr length
-                incr flops
-                incr inversions
-                set net [[$object findITerm QN] getNet]
+            dict set visited $label 1
+            lappend sources {*}[stage_sources $label [$object findITerm CLK] [$object findITerm SE] $chain]
+            dict lappend traced cells [list "" $label]
+            dict lappend traced marks 1
+            set net [[$object findITerm QN] getNet]
+            continue
+        }
+
+        # Block scan input: its cells and marks come from the block's plan.
+        set inst [$object getInst]
+        set pin  [[$object getMTerm] getName]
+        set label [$inst getName]/$pin
+        if {[dict exists $visited $label]} {
+            lappend faults "chain $name: loop at $label"
+            break
+        }
+        dict set visited $label 1
+        if {![dict exists $::block_plan $pin]} {
+            lappend faults "chain $name: [$inst getName]/$pin is not in the block plan"
+            break
+        }
+        set inner [dict get $::block_plan $pin]
+        set clock_pin  [$inst findITerm [dict get $inner clock]]
+        set enable_pin [$inst findITerm [dict get $inner enable]]
+        set out_pin    [$inst findITerm [dict get $inner out]]
+        if {$clock_pin eq "NULL" || $enable_pin eq "NULL" || $out_pin eq "NULL"} {
+            lappend faults "chain $name: [$inst getName] lacks a pin of block chain $pin"
+            break
+        }
+        lappend sources {*}[stage_sources [$inst getName] $clock_pin $enable_pin $chain]
+        set inner_marks [dict get $inner marks]
+        set marks [dict get $traced marks]
+        lset marks end [expr {[lindex $marks end] + [lindex $inner_marks 0]}]
+        dict set traced marks [concat $marks [lrange $inner_marks 1 end]]
+        dict set traced cells [concat [dict get $traced cells] \
+            [lmap cell [dict get $inner cells] {list [$inst getName] [lindex $cell 1]}]]
+        set net [$out_pin getNet]
+    }
+    if {[dict get $traced out] eq "" && ![llength $faults]} {
+        lappend faults "chain $name reaches no scan output"
+    }
+    return [list $traced $faults $sources]
+}
+
+# -----------------------------------------------------------------------------
+# Database against plan
+# -----------------------------------------------------------------------------
+set in_terms [dict create]
+foreach bterm [$block getBTerms] {
+    if {[string match scan_in* [$bterm getName]]} {
+        dict set in_terms [$bterm getName] $bterm
+    }
+}
+dict for {in_port bterm} $in_terms {
+    if {![dict exists $plan $in_port]} {
+        lappend faults "chain $in_port of $design is not in the plan"
+    }
+}
+
+set results {}
+set total_flops 0
+foreach in_port [lsort -dictionary [dict keys $plan]] {
+    set chain [dict get $plan $in_port]
+    if {![dict exists $in_terms $in_port]} {
+        lappend faults "planned chain $in_port has no port in $design"
+        continue
+    }
+    lassign [trace [dict get $in_terms $in_port] $chain] traced chain_faults source_faults
+    if {[llength $source_faults]} {
+        lappend chain_faults "chain $in_port: [lindex $source_faults 0]"
+        if {[llength $source_faults] > 1} {
+            lappend chain_faults "chain $in_port: [llength $source_faults] clock or enable faults"
+        }
+    }
+    set cells   [dict get $traced cells]
+    set planned [dict get $chain cells]
+    foreach cell $cells {
+        if {[lindex $cell 0] eq ""} {
+            incr total_flops
+        }
+    }
+
+    # Ports and length
+    if {[dict get $traced out] ne "" && [dict get $traced out] ne [dict get $chain out]} {
+        lappend chain_faults "chain $in_port ends at [dict get $traced out], planned [dict get $chain out]"
+    }
+    if {[llength $cells] != [llength $planned]} {
+        lappend chain_faults "chain $in_port holds [llength $cells] cells, planned [llength $planned]"
+    }
+
+    # Order, cell by cell from the scan input
+    set differ 0
+    set limit [expr {min([llength $cells], [llength $planned])}]
+    for {set position 0} {$position < $limit} {incr position} {
+        if {[lindex $cells $position] ne [lindex $planned $position]} {
+            if {!$differ} {
+                lappend chain_faults "chain $in_port cell $position is [cell_label [lindex $cells $position]], planned [cell_label [lindex $planned $position]]"
             }
-            block {
-                set pin  [[$object getMTerm] getName]
-                set inst [$object getInst]
-                if {![dict exists $block_chains $pin]} {
-                    lappend faults "[$in_term getName]: no chain table entry for [$inst getName]/$pin"
-                    break
+            incr differ
+        }
+    }
+    if {$differ > 1} {
+        lappend chain_faults "chain $in_port: $differ of $limit cells differ from the plan"
+    }
+
+    # Inversions, link by link
+    set marks         [dict get $traced marks]
+    set planned_marks [dict get $chain marks]
+    if {$limit == [llength $cells] && $limit == [llength $planned] && [dict get $traced out] ne ""} {
+        set odd 0
+        for {set link 0} {$link <= $limit} {incr link} {
+            if {([lindex $marks $link] - [lindex $planned_marks $link]) % 2} {
+                if {!$odd} {
+                    set from [expr {$link ? [cell_label [lindex $cells $link-1]] : $in_port}]
+                    set to   [expr {$link < $limit ? [cell_label [lindex $cells $link]] : [dict get $traced out]}]
+                    lappend chain_faults "chain $in_port inverts [lindex $marks $link] times from $from to $to, planned [lindex $planned_marks $link]"
                 }
-                lassign [dict get $block_chains $pin] block_out block_length block_inversions block_clock block_flops
-                set flop_clock [clock_port [$inst findITerm $block_clock]]
-                if {$clock eq ""} {
-                    set clock $flop_clock
-                } elseif {$clock ne $flop_clock} {
-                    lappend faults "[$in_term getName]: [$inst getName] is on $flop_clock, the chain on $clock"
-                }
-                incr length $block_length
-                incr inversions $block_inversions
-                set net [[$inst findITerm $block_out] getNet]
+                incr odd
             }
         }
     }
-    if {$out_port eq ""} {
-        lappend faults "[$in_term getName] reaches no scan output"
-        continue
+    set parity         [expr {[tcl::mathop::+ {*}$marks] % 2}]
+    set planned_parity [expr {[tcl::mathop::+ {*}$planned_marks] % 2}]
+    if {$parity != $planned_parity} {
+        lappend chain_faults "chain $in_port is [expr {$parity ? {inverted} : {true}}] end to end, planned [expr {$planned_parity ? {inverted} : {true}}]"
     }
-    if {$out_port ne "scan_out\[$index\]"} {
-        lappend faults "[$in_term getName] ends at $out_port"
+
+    if {[llength $chain_faults]} {
+        lappend faults {*}$chain_faults
+    } else {
+        lappend results [format "PASS trace chain %-12s to %-13s on %-4s %4d cells in planned order, %s" \
+            $in_port [dict get $chain out] [dict get $chain clock] [llength $cells] \
+            [expr {$parity ? {inverted} : {true}}]]
     }
-    if {!$length} {
-        lappend faults "[$in_term getName] holds no scan flop"
-        continue
-    }
-    incr total_flops $flops
-    lappend chains [list $index [$in_term getName] $out_port $clock $length [expr {$inversions % 2}] $flops]
 }
 
-# Every scan flop of this level on exactly one chain
+# Every scan flop of this level on a chain
 set scan_flops 0
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -254,38 +582,35 @@ foreach inst [$block getInsts] {
     }
 }
 if {$total_flops != $scan_flops} {
-    lappend faults "$total_flops of $scan_flops scan flops of $design lie on chains"
+    lappend faults "$total_flops of $scan_flops scan flops of $design lie on the traced chains"
 }
-if {[llength $faults]} {
-    foreach fault $faults {
-        puts "FAIL scan_shift: $fault"
-    }
-    exit 1
+
+foreach line $results {
+    puts $line
+}
+foreach fault $faults {
+    puts "FAIL scan_shift: $fault"
+}
+
+# A plan cell that the netlist lacks cannot be observed, so the bench is not
+# built. Any other fault still gets the bench, which then shows the same
+# fault as a shift pattern sees it.
+if {$missing} {
+    fail "no bench, the plan names cells that $design does not contain"
 }
 
 # -----------------------------------------------------------------------------
 # Chain table
 # -----------------------------------------------------------------------------
-set channel [open $out_dir/chains.txt w]
-puts $channel "# Generated by scripts/scan_shift.tcl from $database"
-puts $channel "# chain  in  out  clock  length  inversions  own_flops"
-foreach chain $chains {
-    puts $channel "chain [join $chain { }]"
-}
-close $channel
-
-# -----------------------------------------------------------------------------
-# Bench hookup
-# -----------------------------------------------------------------------------
-# Shift mode: test_mode and scan_en high, resets released, every other input
-# low, each chain clocked from the bench's clock of the same name.
-set clocks {}
-foreach chain $chains {
-    lappend clocks [lindex $chain 3]
-}
-set clocks [lsort -unique $clocks]
+set chains [lmap index $indices {dict get $plan "scan_in\[$index\]"}]
+set clocks [lsort -unique [lmap chain $chains {dict get $chain clock}]]
 if {[llength $clocks] > 2} {
-    fail "chains use more than two clocks: $clocks"
+    fail "planned chains use more than two clocks: $clocks"
+}
+foreach chain $chains {
+    if {[dict get $chain out] ne "scan_out\[[chain_index [dict get $chain in]]\]"} {
+        fail "planned chain [dict get $chain in] ends at [dict get $chain out]"
+    }
 }
 
 # Ports by bus name
@@ -296,11 +621,11 @@ foreach bterm [$block getBTerms] {
     dict set directions $name [$bterm getIoType]
 }
 
-set lengths    [lmap chain $chains {lindex $chain 4}]
-set inversions [lmap chain $chains {lindex $chain 5}]
-set domains    [lmap chain $chains {lsearch $clocks [lindex $chain 3]}]
+set lengths    [lmap chain $chains {llength [dict get $chain cells]}]
+set inversions [lmap chain $chains {expr {[tcl::mathop::+ {*}[dict get $chain marks]] % 2}}]
+set domains    [lmap chain $chains {lsearch $clocks [dict get $chain clock]}]
 set channel [open $out_dir/chains.svh w]
-puts $channel "// Generated by scripts/scan_shift.tcl from $database"
+puts $channel "// Generated by scripts/scan_shift.tcl from [file tail $plan_path]"
 puts $channel "localparam string DESIGN       = \"$design\";"
 puts $channel "localparam int    CHAINS       = [llength $chains];"
 puts $channel "localparam int    MAX_LENGTH   = [tcl::mathfunc::max {*}$lengths];"
@@ -310,6 +635,50 @@ puts $channel "localparam int    DOMAIN   \[CHAINS\] = '{[join $domains {, }]};"
 puts $channel "localparam string CLOCK_NAME \[2\]    = '{\"[lindex $clocks 0]\", \"[lindex $clocks end]\"};"
 close $channel
 
+# -----------------------------------------------------------------------------
+# Planned cells
+# -----------------------------------------------------------------------------
+# loaded[c][i] is the bit that planned cell i of chain c holds, with the
+# planned inversions ahead of it undone, so it equals the bit shifted in.
+# SDFH keeps the inverse of its state on QN.
+proc verilog_path {cell} {
+    lassign $cell prefix name
+    set path "dut."
+    foreach part [concat [expr {$prefix eq "" ? {} : [list $prefix]}] [list $name]] {
+        append path "\\[string map {\\ {}} $part] ."
+    }
+    return $path
+}
+
+set channel [open $out_dir/cells.svh w]
+puts $channel "// Generated by scripts/scan_shift.tcl from [file tail $plan_path]"
+puts $channel "logic  loaded    \[CHAINS\]\[MAX_LENGTH\];"
+puts $channel "string cell_name \[CHAINS\]\[MAX_LENGTH\];"
+foreach chain $chains index $indices {
+    set ahead 0
+    set position 0
+    foreach cell [dict get $chain cells] mark [lrange [dict get $chain marks] 0 end-1] {
+        set ahead [expr {($ahead + $mark) % 2}]
+        puts $channel "assign loaded\[$index\]\[$position\] = [expr {$ahead ? {} : {~}}][verilog_path $cell]QN;"
+        incr position
+    }
+}
+puts $channel "initial begin"
+foreach chain $chains index $indices {
+    set position 0
+    foreach cell [dict get $chain cells] {
+        puts $channel "  cell_name\[$index\]\[$position\] = \"[string map {\\ \\\\} [cell_label $cell]]\";"
+        incr position
+    }
+}
+puts $channel "end"
+close $channel
+
+# -----------------------------------------------------------------------------
+# Bench hookup
+# -----------------------------------------------------------------------------
+# Shift mode: test_mode and scan_en high, resets released, every other input
+# low, each chain clocked from the bench's clock of the same name.
 set channel [open $out_dir/dut.svh w]
 puts $channel "// Generated by scripts/scan_shift.tcl from $database"
 puts $channel "$design dut ("
@@ -335,5 +704,5 @@ puts $channel [join $connections ",\n"]
 puts $channel ");"
 close $channel
 
-puts "scan_shift: $design, [llength $chains] chains, $scan_flops own scan flops, netlist and chain table in $out_dir"
+puts "scan_shift: $design, [llength $chains] planned chains, $scan_flops own scan flops, [llength $faults] trace faults, bench files in $out_dir"
 exit 0
