@@ -36,6 +36,8 @@ endif
 # Placement
 TOP_PLACE_DENSITY  := 0.60
 TOP_ENGINE_OUTPUT_BUFFER := BUFx4_ASAP7_75t_R
+# Longest net that any repair leaves without a repeater, in um
+TOP_MAX_WIRE       := 120
 TOP_SETUP_MARGIN   := 10
 TOP_MAX_LAYER      := M7
 
@@ -73,6 +75,7 @@ TOP_ENV := FLOW_DESIGN=det_top \
            TOP_BUMPS=$(TOP_DIR)/bumps.txt \
            TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
            TOP_ENGINE_OUTPUT_BUFFER=$(TOP_ENGINE_OUTPUT_BUFFER) \
+           TOP_MAX_WIRE=$(TOP_MAX_WIRE) \
            TOP_SETUP_MARGIN=$(TOP_SETUP_MARGIN) \
            FLOW_MAX_LAYER=$(TOP_MAX_LAYER)
 

@@ -337,7 +337,7 @@ report_clock_tree 5_0_tree
 read_top_constraints
 estimate_parasitics -placement
 
-repair_design
+repair_design -max_wire_length [flow_setting TOP_MAX_WIRE]
 estimate_parasitics -placement
 
 # Setup is repaired with scan_en held low. Released, it would time the scan

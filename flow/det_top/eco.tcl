@@ -57,7 +57,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-repair_design -slew_margin [flow_setting TOP_SLEW_MARGIN]
+repair_design -slew_margin [flow_setting TOP_SLEW_MARGIN] -max_wire_length [flow_setting TOP_MAX_WIRE]
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0 -repair_tns 100
 unset_case_analysis [get_ports scan_en]

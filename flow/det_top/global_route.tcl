@@ -25,7 +25,7 @@ estimate_parasitics -global_routing
 # -----------------------------------------------------------------------------
 # Repair on global-route parasitics
 # -----------------------------------------------------------------------------
-repair_design -slew_margin [flow_setting TOP_SLEW_MARGIN]
+repair_design -slew_margin [flow_setting TOP_SLEW_MARGIN] -max_wire_length [flow_setting TOP_MAX_WIRE]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_1_congestion_design.rpt
@@ -41,7 +41,7 @@ repair_timing -hold -hold_margin [flow_setting TOP_HOLD_MARGIN] -setup_margin 0 
 # Hold buffers load the scan-enable tree again, whose SE pins then read just
 # over the slew limit once extracted (run T4), so the design rules are
 # repaired last.
-repair_design -slew_margin [flow_setting TOP_SLEW_MARGIN]
+repair_design -slew_margin [flow_setting TOP_SLEW_MARGIN] -max_wire_length [flow_setting TOP_MAX_WIRE]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_1_congestion_timing.rpt

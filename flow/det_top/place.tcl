@@ -107,8 +107,12 @@ utl::info FLW 66 "place: $engine_outputs engine outputs buffered beside their pi
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
+# repair_design judges a net by its estimated slew alone. The estimate read
+# 230 to 255 ps on engine outputs of 143 to 153 um, under the 320 ps limit,
+# while extraction put such a net at 375 ps in run T5. Every repair of the
+# top therefore also splits nets longer than TOP_MAX_WIRE.
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length [flow_setting TOP_MAX_WIRE]
 repair_timing -setup -setup_margin [flow_setting TOP_SETUP_MARGIN] -repair_tns 100
 write_checkpoint $checkpoints/4_2_repair.odb
 
