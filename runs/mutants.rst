@@ -56,17 +56,18 @@ detector shows it.
 Testbench
 =========
 
-The twelve runs were repeated outside the tool with the benches that M1 and
-M3 built, with mutant 98 on (``+signoff_mutant=98``) and with no mutant on,
-from zeros, from ones and from twelve random start states
-(``+verilator+rand+reset+2`` with seeds 1 to 11 and 12345). All 360 runs passed. For each of the twelve
-runs the printed lines were identical from zeros, from ones and from a random
-start with the mutant on, and from ones with no mutant. The bench sets every
-variable and memory of its own before use, takes its random numbers from its
-own generator seeded by ``+seed``, times out on simulated time only, and
-reads its case files by name. Its verdict on mutant 98 is a pass in every
-run, so it is not the source of a varying verdict. Because the tool's own
-proof finds only idle RAM pins changed, no test can catch the mutant.
+The twelve runs were repeated outside the tool with the benches that M1 and M3
+built, with mutant 98 on (``+signoff_mutant=98``) and with no mutant on, from
+zeros, from ones and from twelve random start states
+(``+verilator+rand+reset+2`` with seeds 1 to 11 and 12345). All 360 runs
+passed. For each of the twelve runs the printed lines were identical from
+zeros, from ones and from a random start with the mutant on, and from ones
+with no mutant. The bench sets every variable and memory of its own before
+use, takes its random numbers from its own generator seeded by ``+seed``,
+times out on simulated time only, and reads its case files by name. Its
+verdict on mutant 98 is a pass in every run, so it is not the source of a
+varying verdict. Because the tool's own proof finds only idle RAM pins
+changed, no test can catch the mutant.
 
 Cause
 =====
