@@ -26,15 +26,17 @@ levels write. ``make signoff`` runs the latter after both levels.
 Runs
 ====
 
-The runs below were made at commit ``5959ccc`` with Verilator 5.046 on up to
-three threads.
+The runs below were made with Verilator 5.046 on up to three threads, L1
+and L2 at commit ``5959ccc``.
 
 ====  ===============================================  ==========  ==========
 Run   Design                                           Build       Result
 ====  ===============================================  ==========  ==========
 L1    RTL (``make latency-rtl``)                       1.8 min     pass
 L2    synthesized netlists of both levels, no scan     11.3 min    pass
-L3    sign-off netlists of both levels, with scan      not run     not run
+L3    placed engine netlist with scan, synthesized     14.5 min    pass
+      top
+L4    sign-off netlists of both levels, with scan      not run     not run
 ====  ===============================================  ==========  ==========
 
 The netlists of run L2 come from ``flow/synth.tcl`` with the settings of
@@ -54,19 +56,26 @@ and printed the lines below.
    PASS latency netlist: throughput 8.0000 bits per cycle (at least 7.99)
    LATENCY PASS netlist
 
-The figures of the three runs are given below.
+Run L3 took the engine's placed database (stage 4) of the run after E7,
+which was in progress at commit ``2450589``, with its four scan chains
+stitched, and wrote its netlist with OpenROAD's ``write_verilog``. It was run
+beside the top's synthesized netlist of run L2. The netlist is in the form
+that the sign-off netlists take, with SDFH scan flops, repair buffers and
+1,326 tap cells without pins, which the script gives empty modules.
 
-===========================  ==========  =======  =======  ==============
-Figure                       Bound       L1       L2       L3
-===========================  ==========  =======  =======  ==============
-Worst latency (cycles)       272         269      269      not measured
-Throughput (bits per cycle)  7.99        8.0000   8.0000   not measured
-Bench cycles                             8613     8613     not measured
-===========================  ==========  =======  =======  ==============
+The figures of the runs are given below.
 
-The synthesized netlists take the same 8,613 cycles as the RTL, and the
-worst latency stays 3 cycles under the bound. The sign-off netlists did not exist
-when these runs were made, so run L3 is still to be made with ``make
+===========================  ==========  =======  =======  =======  ==============
+Figure                       Bound       L1       L2       L3       L4
+===========================  ==========  =======  =======  =======  ==============
+Worst latency (cycles)       272         269      269      269      not measured
+Throughput (bits per cycle)  7.99        8.0000   8.0000   8.0000   not measured
+Bench cycles                             8613     8613     8613     not measured
+===========================  ==========  =======  =======  =======  ==============
+
+The netlists take the same 8,613 cycles as the RTL, and the worst latency
+stays 3 cycles under the bound. The sign-off netlists did not exist when
+these runs were made, so run L4 is still to be made with ``make
 latency-netlist``.
 
 Failures seen
@@ -96,4 +105,5 @@ Every run starts from the simulator's default state of all zeros, not from
 the random starts of the sign-off gate-level check. Zero delay leaves clock
 skew and path delays out, which the sign-off timing checks cover. The
 synthesized netlists have no scan flops, so run L2 says nothing about the
-scan insertion, and run L3 on the sign-off netlists is not yet made.
+scan insertion. Run L3 has scan only in the engine, before its clock tree
+and routing, and run L4 on the sign-off netlists is not yet made.
