@@ -224,6 +224,198 @@ foreach value [list $setup_wns $setup_tns $hold_wns $hold_tns] {
     }
 }
 
+# -----------------------------------------------------------------------------
+# Engine boundary
+# -----------------------------------------------------------------------------
+# The top's tree drives each engine's clock pin early by the engine's own
+# insertion delay, which it takes from the engine's timing view. Timed flat,
+# the registers on both sides of every engine port show whether that holds.
+# The registers are found by structure (every arc traced), so that both modes
+# see the same ones, and slack is taken only from paths that start at them.
+
+# Whether a pin is the clock pin of a flop or memory
+proc launches {pin} {
+    set found 0
+    set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+    while {[$edges has_next]} {
+        if {[[$edges next] role] eq "Reg Clk to Q"} {
+            set found 1
+            break
+        }
+    }
+    $edges finish
+    return $found
+}
+
+# Clock pin of the flop or memory at a startpoint or endpoint. Ports and
+# clock-gate enables give "".
+proc register_clock {pin} {
+    if {[$pin is_top_level_port]} {
+        return ""
+    }
+    if {[launches $pin]} {
+        return $pin
+    }
+    set found ""
+    set edges [[lindex [$pin vertices] 0] in_edge_iterator]
+    while {[$edges has_next]} {
+        set edge [$edges next]
+        if {[$edge role] in {setup hold} && [launches [[$edge from] pin]]} {
+            set found [[$edge from] pin]
+            break
+        }
+    }
+    $edges finish
+    return $found
+}
+
+# clk arrival in ps at a register's active edge, midway between early and late
+proc clk_arrival {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    if {$edge eq ""} {
+        set edge rise
+    }
+    set arrivals [::clock_arrival::at_vertex $vertex $edge 1]
+    if {![dict exists $arrivals clk] || [dict size [dict get $arrivals clk]] != 1} {
+        error "no clk arrival at [get_full_name $pin]"
+    }
+    return [expr {[lindex [dict get $arrivals clk] 1] * 1e12}]
+}
+
+# Registers among pins, keyed by clock pin name, inside one engine or the top
+proc registers_of {pins engine} {
+    set found [dict create]
+    foreach pin $pins {
+        set name [get_full_name $pin]
+        if {$engine eq ""} {
+            if {[regexp {^u_engine[0-9]+/} $name]} continue
+        } elseif {![string match $engine/* $name]} {
+            continue
+        }
+        set clock [register_clock $pin]
+        if {$clock ne ""} {
+            dict set found [get_full_name $clock] $clock
+        }
+    }
+    return $found
+}
+
+# Count, min, max and mean of arrivals at a set of clock pins
+proc spread {clocks side} {
+    set values {}
+    set missing {}
+    foreach pin [dict values $clocks] {
+        if {[catch {clk_arrival $pin} value]} {
+            lappend missing [get_full_name $pin]
+        } else {
+            lappend values $value
+        }
+    }
+    if {[llength $missing]} {
+        error "no clk arrival at [llength $missing] of [dict size $clocks] registers on the $side,\
+            first [lindex $missing 0]"
+    }
+    return [list [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+        [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+}
+
+set row_format "%-10s %-13s %6s %7s %7s %7s %6s %7s %7s %7s %7s %8s %8s %6s"
+set boundary_rows [list [format $row_format engine direction top min max mean engine min max mean \
+    skew setup hold holds]]
+if {[catch {
+    set top_holds [dict create]
+    foreach cell [get_cells -quiet hold*] {
+        if {[regexp {^hold[0-9]+$} [get_full_name $cell]]} {
+            dict set top_holds [get_full_name $cell] 1
+        }
+    }
+
+    foreach engine $engines {
+        # Ports with a register on both sides
+        set crossing    [dict create in {} out {}]
+        set top_side    [dict create in {} out {}]
+        set engine_side [dict create in {} out {}]
+        foreach pin [get_pins $engine/*] {
+            if {[get_property $pin direction] eq "input"} {
+                set direction in
+                set top [registers_of [get_fanin -to $pin -flat -startpoints_only -trace_arcs all] ""]
+                if {![dict size $top]} continue
+                set inner [registers_of [get_fanout -from $pin -flat -endpoints_only -trace_arcs all] $engine]
+            } else {
+                set direction out
+                set inner [registers_of [get_fanin -to $pin -flat -startpoints_only -trace_arcs all] $engine]
+                if {![dict size $inner]} continue
+                set top [registers_of [get_fanout -from $pin -flat -endpoints_only -trace_arcs all] ""]
+            }
+            if {![dict size $top] || ![dict size $inner]} continue
+            dict lappend crossing $direction $pin
+            dict set top_side    $direction [dict merge [dict get $top_side $direction] $top]
+            dict set engine_side $direction [dict merge [dict get $engine_side $direction] $inner]
+        }
+
+        foreach direction {in out} way {"top to engine" "engine to top"} {
+            set pins [dict get $crossing $direction]
+            if {![llength $pins]} {
+                error "$engine has no port with a register on both sides, $way"
+            }
+            lassign [spread [dict get $top_side $direction] "top side, $engine $way"] \
+                top_count top_min top_max top_mean
+            lassign [spread [dict get $engine_side $direction] "engine side, $engine $way"] \
+                engine_count engine_min engine_max engine_mean
+            set launch [dict values [dict get [expr {$direction eq "in" ? $top_side : $engine_side}] $direction]]
+
+            # Worst slack from the launching registers
+            set slack {}
+            foreach delay {max min} {
+                set worst {}
+                foreach path_end [find_timing_paths -from $launch -through $pins -path_delay $delay \
+                                      -group_path_count 1 -endpoint_path_count 1] {
+                    lappend worst [expr {[$path_end slack] * 1e12}]
+                }
+                if {![llength $worst]} {
+                    error "$engine has no timed $delay path $way"
+                }
+                lappend slack [tcl::mathfunc::min {*}$worst]
+            }
+
+            # Top hold buffers on the same paths
+            if {$direction eq "in"} {
+                set cells [get_fanin -to $pins -flat -only_cells -trace_arcs all]
+            } else {
+                set cells [get_fanout -from $pins -flat -only_cells -trace_arcs all]
+            }
+            set holds 0
+            foreach cell $cells {
+                incr holds [dict exists $top_holds [get_full_name $cell]]
+            }
+
+            lappend boundary_rows [format $row_format $engine $way $top_count \
+                [format %.1f $top_min] [format %.1f $top_max] [format %.1f $top_mean] $engine_count \
+                [format %.1f $engine_min] [format %.1f $engine_max] [format %.1f $engine_mean] \
+                [format %+.1f [expr {$engine_mean - $top_mean}]] \
+                [format %+.1f [lindex $slack 0]] [format %+.1f [lindex $slack 1]] $holds]
+        }
+    }
+
+    set channel [open $report a]
+    puts $channel "\n# Engine boundary: clk arrival at the port registers in ps (active edge, midway"
+    puts $channel "# between early and late), skew as engine mean minus top mean, worst slack in ps of"
+    puts $channel "# paths from the launching registers, and top hold buffers on those paths"
+    if {$source ne "final"} {
+        puts $channel "# Ideal clocks: the arrivals and skew carry no information before the trees."
+    }
+    puts $channel [join $boundary_rows \n]
+    puts $channel "top hold buffers in all: [dict size $top_holds]"
+    close $channel
+} message]} {
+    fail "$label: boundary: $message"
+}
+foreach row $boundary_rows {
+    puts [format "boundary %-5s %-4s %s" $mode $corner $row]
+}
+puts [format "boundary %-5s %-4s top hold buffers in all: %d" $mode $corner [dict size $top_holds]]
+
 set parasitics [expr {$source eq "final" ? "extracted" : "estimated from placement, ideal clocks"}]
 set passed [expr {$setup_wns >= 0 && $hold_wns >= 0}]
 puts [format "%s flat %-5s %-4s  setup WNS %8.3f ns  TNS %9.3f ns  hold WNS %8.3f ns  TNS %9.3f ns  (%s)" \
