@@ -57,7 +57,7 @@ if inside != alone:
 
 shapes, children, box = alone
 summary = ("det_top layout: %d engines placed, each equal to gds/det_engine.gds "
-           "(%.3f by %.3f um, %d own shapes on %d layers, %d placed cells)"
+           "(%.3f by %.3f um, %d own shapes on %d layers, %d instances)"
            % (instances, box.width(), box.height(), sum(shapes.values()), len(shapes), children))
 
 # -----------------------------------------------------------------------------

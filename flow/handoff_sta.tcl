@@ -40,6 +40,19 @@ proc corner_slack {corner side} {
     return [tcl::mathfunc::min {*}[lmap {line slack} $slacks {set slack}]]
 }
 
+proc has_loads {pin} {
+    set iterator [$pin connected_pin_iterator]
+    set found 0
+    while {[$iterator has_next]} {
+        set other [$iterator next]
+        if {$other ne $pin && [$other is_load]} {
+            set found 1
+        }
+    }
+    $iterator finish
+    return $found
+}
+
 # -----------------------------------------------------------------------------
 # Netlist with its parasitics and constraints
 # -----------------------------------------------------------------------------
@@ -62,14 +75,24 @@ if {$read eq "netlist"} {
     }
     read_sdc $handoff/sdc/$design.$mode.sdc
 
+    # A driver without a load (an unread input port, an unused SRAM output)
+    # has no wire to annotate. Every other driver must be annotated in full.
     sta::redirect_string_begin
-    report_parasitic_annotation
+    report_parasitic_annotation -report_unannotated
     set annotation [sta::redirect_string_end]
-    puts $annotation
-    if {![regexp {Found 0 unannotated drivers} $annotation] ||
-        ![regexp {Found 0 partially unannotated drivers} $annotation]} {
-        report_parasitic_annotation -report_unannotated
-        error "handoff: the SPEF leaves drivers of $design unannotated"
+    if {![regexp {Found (\d+) unannotated drivers.\n(.*)Found (\d+) partially unannotated drivers} $annotation -> unannotated listed partial]} {
+        error "handoff: report_parasitic_annotation gave no counts"
+    }
+    set loaded {}
+    foreach name [regexp -all -inline -line {^ \S+$} $listed] {
+        set name [string trim $name]
+        if {[has_loads [sta::get_port_pin_error driver $name]]} {
+            lappend loaded $name
+        }
+    }
+    if {[llength $loaded] || $partial} {
+        puts $annotation
+        error "handoff: [llength $loaded] loaded drivers of $design have no parasitics and $partial have some"
     }
 
     report_checks -path_delay max -group_path_count 3 -digits 1
@@ -77,8 +100,9 @@ if {$read eq "netlist"} {
 
     set cells   [llength [get_cells *]]
     set engines [llength [get_cells -quiet -filter "ref_name == det_engine" *]]
-    set summary [format "%s %s netlist: %d instances (%d engines), every driver annotated at both corners, setup %.1f ps at SS, hold %.1f ps at FF" \
-        $design $mode $cells $engines [corner_slack slow max] [corner_slack fast min]]
+    set summary [format "%s %s netlist: %d instances%s, every loaded driver annotated at both corners (%d drive nothing), setup %.1f ps at SS, hold %.1f ps at FF" \
+        $design $mode $cells [expr {$engines ? " ($engines engines)" : ""}] $unannotated \
+        [corner_slack slow max] [corner_slack fast min]]
 }
 
 # -----------------------------------------------------------------------------
@@ -127,6 +151,15 @@ if {$read eq "model"} {
         }
     }
     close $channel
+    # Ports are timed against the first clock only, so any other clock is
+    # kept apart from it.
+    set groups {}
+    foreach clock [all_clocks] {
+        lappend groups -group $clock
+    }
+    if {[llength $groups] > 2} {
+        set_clock_groups -asynchronous {*}$groups
+    }
     set main_clock [lindex [all_clocks] 0]
     set_input_delay  0 -clock $main_clock [all_inputs -no_clocks]
     set_output_delay 0 -clock $main_clock [all_outputs]
