@@ -143,7 +143,7 @@ grep -q '^SHIFT PASS' "$out_dir/bench.log" || grep -q '^FAIL' "$out_dir/bench.lo
 design=$(sed -n 's/^scan_shift: \([A-Za-z0-9_]*\), .*/\1/p' "$out_dir/netlist.log")
 chains=$(grep -c '^PASS trace chain' "$out_dir/netlist.log")
 if [[ $trace_faults -gt 0 ]]; then
-    fail "the traced chains of $design differ from the plan $plan"
+    fail "$design does not match the plan $plan"
 fi
 grep -q '^FAIL' "$out_dir/bench.log" && exit 1
 say "SCAN PASS $design: $chains chains in planned order"

@@ -189,7 +189,7 @@ module scan_shift_tb;
       if (checked[chain] != LOADS) begin
         order = $sformatf("%0d of %0d loads seen", checked[chain], LOADS);
       end else if (misplaced) begin
-        order = $sformatf("%0d cells out of planned order", misplaced);
+        order = $sformatf("%0d cells differ from the plan", misplaced);
       end else begin
         order = "cells in planned order";
       end
@@ -208,7 +208,10 @@ module scan_shift_tb;
           bit  flipped;
           flipped = held[chain][first] >> CODE_BITS;
           source  = flipped ? held[chain][first] ^ ((1 << (CODE_BITS + 1)) - 1) : held[chain][first];
-          if (source < LENGTH[chain]) begin
+          if (source == first) begin
+            $display("FAIL chain %2d cell %0d %s holds its planned bits inverted",
+                     chain, first, cell_name[chain][first]);
+          end else if (source < LENGTH[chain]) begin
             $display("FAIL chain %2d cell %0d %s holds the bits planned for cell %0d %s%s",
                      chain, first, cell_name[chain][first], source, cell_name[chain][source],
                      flipped ? ", inverted" : "");

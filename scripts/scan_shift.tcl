@@ -491,9 +491,11 @@ foreach bterm [$block getBTerms] {
         dict set in_terms [$bterm getName] $bterm
     }
 }
+set unplanned 0
 dict for {in_port bterm} $in_terms {
     if {![dict exists $plan $in_port]} {
         lappend faults "chain $in_port of $design is not in the plan"
+        incr unplanned
     }
 }
 
@@ -503,6 +505,7 @@ foreach in_port [lsort -dictionary [dict keys $plan]] {
     set chain [dict get $plan $in_port]
     if {![dict exists $in_terms $in_port]} {
         lappend faults "planned chain $in_port has no port in $design"
+        incr unplanned
         continue
     }
     lassign [trace [dict get $in_terms $in_port] $chain] traced chain_faults source_faults
@@ -592,11 +595,14 @@ foreach fault $faults {
     puts "FAIL scan_shift: $fault"
 }
 
-# A plan cell that the netlist lacks cannot be observed, so the bench is not
-# built. Any other fault still gets the bench, which then shows the same
-# fault as a shift pattern sees it.
+# A plan cell that the netlist lacks cannot be observed, and the bench drives
+# exactly the planned chains, so either stops the check here. Any other fault
+# still gets the bench, which then shows it as a shift pattern sees it.
 if {$missing} {
     fail "no bench, the plan names cells that $design does not contain"
+}
+if {$unplanned} {
+    fail "no bench, the plan and $design differ in their chains"
 }
 
 # -----------------------------------------------------------------------------
