@@ -13,12 +13,19 @@ record = os.environ["HANDOFF_RECORD"]
 engines = 4
 
 
+# KLayout exits with status 0 and prints nothing for sys.exit("text"), so
+# the message goes to stderr and the status is given as a number.
+def fail(message):
+    sys.stderr.write("handoff: %s\n" % message)
+    sys.exit(1)
+
+
 def load(design):
     layout = pya.Layout()
     layout.read(os.path.join(handoff, "gds", design + ".gds"))
     names = [cell.name for cell in layout.top_cells()]
     if names != [design]:
-        sys.exit("handoff: gds/%s.gds has top cells %s, expected %s" % (design, names, design))
+        fail("gds/%s.gds has top cells %s, expected %s" % (design, names, design))
     return layout
 
 
@@ -39,21 +46,21 @@ def contents(layout, cell):
 engine_layout = load("det_engine")
 engine = engine_layout.top_cell()
 if engine.is_empty():
-    sys.exit("handoff: det_engine has no layout")
+    fail("det_engine has no layout")
 alone = contents(engine_layout, engine)
 
 top_layout = load("det_top")
 top = top_layout.top_cell()
 placed = top_layout.cell("det_engine")
 if placed is None:
-    sys.exit("handoff: gds/det_top.gds holds no det_engine")
+    fail("gds/det_top.gds holds no det_engine")
 inside = contents(top_layout, placed)
 
 instances = sum(1 for instance in top.each_inst() if instance.cell.name == "det_engine")
 if instances != engines:
-    sys.exit("handoff: det_top places %d engines, expected %d" % (instances, engines))
+    fail("det_top places %d engines, expected %d" % (instances, engines))
 if inside != alone:
-    sys.exit("handoff: the engine in gds/det_top.gds differs from gds/det_engine.gds")
+    fail("the engine in gds/det_top.gds differs from gds/det_engine.gds")
 
 shapes, children, box = alone
 summary = ("det_top layout: %d engines placed, each equal to gds/det_engine.gds "
