@@ -42,7 +42,9 @@ L4    sign-off netlists of both levels, with scan      not run     not run
 The netlists of run L2 come from ``flow/synth.tcl`` with the settings of
 each level's make file, run in a separate build folder with its own kit
 copy from ``flow/kit_setup.sh``. The engine has 35,024 cells, as in run E7,
-and the top 9,392. The script took them with::
+and the top 9,392. Both netlists are byte for byte those that the flow's own
+synthesis wrote for the run after E7 (SHA-256 ``a4aac323985676f1`` and
+``4063b3450720ff97``, first 16 digits). The script took them with::
 
    scripts/latency.sh build/latency/synth build/synth/det_top.v build/synth/det_engine.v
 
