@@ -206,7 +206,7 @@ $(foreach corner,slow typical fast,$(eval $(call engine_view,$(corner),$(ENGINE_
 # -----------------------------------------------------------------------------
 # $(call engine_check,DATABASE,LOG)
 define engine_check
-	$(call openroad,$(ENGINE_ENV) FLOW_INPUT=$1,1,scripts/check_floorplan.tcl,$2)
+	$(call openroad,$(ENGINE_ENV) FLOW_INPUT=$1 FLOW_FLOORPLAN=$(ENGINE_FLOORPLAN),1,scripts/check_floorplan.tcl,$2)
 endef
 
 # -----------------------------------------------------------------------------
@@ -243,4 +243,5 @@ det_engine-ci: $(ENGINE_GPL)
 	$(SIGNOFF) run signoff/det_engine.toml --early $(ENGINE_GPL)
 
 ALL += det_engine-place det_engine-check det_engine-gds det_engine-views
+SIGNOFF_CHECKS += det_engine-check
 CI  += det_engine-ci

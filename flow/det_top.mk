@@ -231,10 +231,10 @@ $(TOP_PICTURE): $(TOP_GDS) flow/picture.py
 TOP_CHECKED := $(TOP_DIR)/reports/check_floorplan.txt
 
 $(TOP_DIR)/stamps/check.hash: $(TOP_PLACED) FORCE | $(KIT_DONE)
-	$(call stamp,$@,$(TOP_FLOW) scripts/check_floorplan.tcl $(TOP_PLACED),$(TOP_ENV))
+	$(call stamp,$@,$(TOP_FLOW) scripts/check_floorplan.tcl $(TOP_FLOORPLAN) $(TOP_PLACED),$(TOP_ENV))
 
 $(TOP_CHECKED): $(TOP_DIR)/stamps/check.hash
-	$(call openroad,$(TOP_ENV) FLOW_INPUT=$(TOP_PLACED),1,scripts/check_floorplan.tcl,$(TOP_DIR)/logs/check_floorplan.log)
+	$(call openroad,$(TOP_ENV) FLOW_INPUT=$(TOP_PLACED) FLOW_FLOORPLAN=$(TOP_FLOORPLAN),1,scripts/check_floorplan.tcl,$(TOP_DIR)/logs/check_floorplan.log)
 	grep -E '^(PASS|FAIL) ' $(TOP_DIR)/logs/check_floorplan.log > $@
 
 # -----------------------------------------------------------------------------
@@ -264,3 +264,4 @@ det_top-early: $(TOP_PLACED)
 	$(SIGNOFF) run signoff/det_top.toml --early $(TOP_PLACED)
 
 ALL += det_top-place det_top-check det_top-gds
+SIGNOFF_CHECKS += det_top-check

@@ -11,4 +11,4 @@
 signoff:
 	$(MAKE) --no-print-directory det_engine-signoff
 	$(MAKE) --no-print-directory det_top-signoff
-	$(MAKE) --no-print-directory CHECKS_SOURCE=final $(SIGNOFF_CHECKS)
+	$(MAKE) --no-print-directory -k CHECKS_SOURCE=final $(SIGNOFF_CHECKS)
