@@ -300,19 +300,20 @@ proc is_inverter {master} {
 
 # Next stage after a net: the scan flops, block scan inputs and scan output
 # ports that the net reaches through buffers and inverters, each as
-# {kind object inversions}.
+# {kind object inversions cells}, cells counting the buffers and inverters
+# passed.
 proc next_stages {net} {
     set found {}
-    set queue [list [list $net 0]]
+    set queue [list [list $net 0 0]]
     set seen [dict create]
     while {[llength $queue]} {
-        lassign [lindex $queue 0] net inversions
+        lassign [lindex $queue 0] net inversions depth
         set queue [lrange $queue 1 end]
         if {[dict exists $seen [$net getName]]} continue
         dict set seen [$net getName] 1
         foreach bterm [$net getBTerms] {
             if {[string match scan_out* [$bterm getName]]} {
-                lappend found [list port $bterm $inversions]
+                lappend found [list port $bterm $inversions $depth]
             }
         }
         foreach iterm [$net getITerms] {
@@ -321,14 +322,14 @@ proc next_stages {net} {
             set master [[$inst getMaster] getName]
             set pin    [[$iterm getMTerm] getName]
             if {[string match SDFH* $master] && $pin eq "SI"} {
-                lappend found [list flop $inst $inversions]
+                lappend found [list flop $inst $inversions $depth]
             } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
-                lappend found [list block $iterm $inversions]
+                lappend found [list block $iterm $inversions $depth]
             } elseif {[is_buffer $master] || [is_inverter $master]} {
                 set step [is_inverter $master]
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                        lappend queue [list [$out getNet] [expr {$inversions + $step}]]
+                        lappend queue [list [$out getNet] [expr {$inversions + $step}] [expr {$depth + 1}]]
                     }
                 }
             }
@@ -412,7 +413,7 @@ proc stage_sources {label clock_pin enable_pin chain} {
 # a planned chain (out, cells, marks), the faults of the chain itself and
 # those of its clock and enable pins.
 proc trace {in_term chain} {
-    set traced [dict create out "" cells {} marks {0}]
+    set traced [dict create out "" cells {} marks {0} repair 0]
     set faults {}
     set sources {}
     set net [$in_term getNet]
@@ -424,7 +425,8 @@ proc trace {in_term chain} {
             lappend faults "chain $name: net [$net getName] after [llength [dict get $traced cells]] cells reaches [llength $stages] scan stages"
             break
         }
-        lassign [lindex $stages 0] kind object step
+        lassign [lindex $stages 0] kind object step depth
+        dict incr traced repair $depth
         set marks [dict get $traced marks]
         lset marks end [expr {[lindex $marks end] + $step}]
         dict set traced marks $marks
@@ -571,9 +573,9 @@ foreach in_port [lsort -dictionary [dict keys $plan]] {
     if {[llength $chain_faults]} {
         lappend faults {*}$chain_faults
     } else {
-        lappend results [format "PASS trace chain %-12s to %-13s on %-4s %4d cells in planned order, %s" \
+        lappend results [format "PASS trace chain %-12s to %-13s on %-4s %4d cells in planned order, %s, %d buffers and inverters" \
             $in_port [dict get $chain out] [dict get $chain clock] [llength $cells] \
-            [expr {$parity ? {inverted} : {true}}]]
+            [expr {$parity ? {inverted} : {true}}] [dict get $traced repair]]
     }
 }
 
