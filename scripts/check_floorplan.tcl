@@ -664,19 +664,20 @@ if {[info exists plan($design,engines)]} {
 
         # The keep-out starts beside the upper half of one engine.
         set beside [$block findInst $plan($design,beside)]
+        set keepout_y [expr {round([$die yMin] + [lindex $plan($design,keepout) 1] * [$die dy])}]
+        set facing [format "keep-out from y = %.2f um" [expr {$keepout_y / double($dbu)}]]
         if {$beside eq "NULL"} {
             lappend faults "no $plan($design,beside)"
         } else {
             set box [$beside getBBox]
-            set keepout_y [expr {round([$die yMin] + [lindex $plan($design,keepout) 1] * [$die dy])}]
+            append facing [format " beside %s (%.2f to %.2f um)" $plan($design,beside) \
+                [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
             if {2 * $keepout_y < [$box yMin] + [$box yMax] || $keepout_y >= [$box yMax]} {
-                lappend faults [format "keep-out starts at y = %.2f um, beside no upper half of %s (%.2f to %.2f um)" \
-                    [expr {$keepout_y / double($dbu)}] $plan($design,beside) \
-                    [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+                lappend faults "the keep-out does not start beside the upper half of $plan($design,beside)"
             }
         }
         verdict engine_rows [expr {![llength $faults]}] \
-            "channels [join $channels {, }] um (at most $plan($design,channel)), [llength $faults] faults [lrange $faults 0 4]"
+            "channels [join $channels {, }] um (at most $plan($design,channel)), $facing, [llength $faults] faults [lrange $faults 0 4]"
     }
 }
 
