@@ -42,16 +42,23 @@ done
 [[ -r $database ]] || fail "cannot read $database"
 [[ -r $plan ]] || fail "cannot read the scan plan $plan"
 if [[ -n $block_dir ]]; then
-    for file in netlist.v physical.v; do
+    for file in netlist.v physical.v plan.stil shift.log; do
         [[ -r $block_dir/$file ]] || fail "cannot read $block_dir/$file; run the engine's shift first"
     done
+    grep -q '^SCAN PASS' "$block_dir/shift.log" || fail "the block's run in $block_dir did not pass"
     [[ -r $block_plan ]] || fail "cannot read the block's scan plan $block_plan"
+
+    # The block netlist is observed by the names in its plan, so the plan
+    # must be the one that the block's run checked.
+    cmp -s "$block_plan" "$block_dir/plan.stil" \
+        || fail "the block plan $block_plan is not the one checked in $block_dir"
 fi
 [[ $out_dir == build/?* ]] || fail "the output folder $out_dir is not under build/"
 rm -rf "$out_dir"
 mkdir -p "$out_dir"
 log=$out_dir/shift.log
 : > "$log"
+cp "$plan" "$out_dir/plan.stil"
 
 # -----------------------------------------------------------------------------
 # Netlist and chains against the plan
