@@ -91,7 +91,6 @@ proc plan_tokens {path} {
 proc read_plan {path} {
     set tokens [plan_tokens $path]
     set count  [llength $tokens]
-    set index  0
     set chains {}
     set unparsed "$path: unparsed scan plan"
 
@@ -206,11 +205,19 @@ proc cell_label {cell} {
     return $prefix/$name
 }
 
-# Planned chains of this level by scan input
-set plan [dict create]
-foreach chain [read_plan $plan_path] {
-    dict set plan [dict get $chain in] $chain
+# Planned chains by scan input
+proc plan_by_input {path} {
+    set chains [dict create]
+    foreach chain [read_plan $path] {
+        if {[dict exists $chains [dict get $chain in]]} {
+            fail "$path plans two chains from [dict get $chain in]"
+        }
+        dict set chains [dict get $chain in] $chain
+    }
+    return $chains
 }
+
+set plan [plan_by_input $plan_path]
 
 # Hardened blocks with scan chains, as opposed to SRAM macros
 proc scan_blocks {block} {
@@ -230,9 +237,7 @@ proc scan_blocks {block} {
 # block's own plan under the instance name.
 set block_plan [dict create]
 if {$block_plan_path ne ""} {
-    foreach chain [read_plan $block_plan_path] {
-        dict set block_plan [dict get $chain in] $chain
-    }
+    set block_plan [plan_by_input $block_plan_path]
     set block_insts [scan_blocks $block]
     if {![llength $block_insts]} {
         fail "$design holds no block with scan chains for $block_plan_path"
