@@ -392,9 +392,10 @@ Throughput (bits per cycle)  7.99        8.0000   8.0000        to be measured i
 
 The RTL and synthesized-netlist figures come from the runs L1 and L2 of the
 run record Workload Latency and Throughput, at commit ``5959ccc``. The
-synthesized netlists have no scan. Run L3 of the same record, with the
-engine's placed netlist and its scan chains in every engine row, gave the
-same figures. Netlists are simulated with zero delay.
+synthesized netlists have no scan. Runs L3 and L4 of the same record, with
+the engine's placed netlist and then its sign-off netlist in every engine
+row beside the top's synthesized netlist, gave the same figures. Netlists
+are simulated with zero delay.
 
 Measured figures
 ================

@@ -11,17 +11,32 @@ The top level's locked goals hold the worst input-to-output latency at 272
 cycles or less and the throughput at 7.99 bits per cycle or more. The
 testbench's workload run prints both (``FIGURE latency_max_cycles`` and
 ``FIGURE throughput_bits_per_cycle``), and the sign-off command takes its
-goal figures from the bench check, which runs on the RTL. Its gate-level
-check (gatesim) runs every bench run on a netlist too, but the top's
-configuration gives the ``det_engine`` macro no model, so the engines stay
-RTL there, and the engine's configuration puts its netlist at
-``dut.u_engine0`` alone. No sign-off check therefore runs the workload on
-the top's netlist with all four engine netlists. ``scripts/latency.sh`` does
-that, in Verilator with cell functions from the kit's typical Liberty and
-zero delay, and judges the two figures against the goals of the locked
-limits. ``make latency-rtl`` runs it on the RTL, and ``make
-latency-netlist`` on the netlists with scan that the sign-off runs of both
-levels write. ``make signoff`` runs the latter after both levels.
+goal figures from the bench check, which runs on the RTL.
+
+The command's gate-level check (gatesim) runs every bench run on the
+synthesized and the final netlist of a level, from three random starts and
+from all ones, and its logs keep the bench's lines. In the engine's sign-off
+run after E7 the workload runs on both netlists printed the lines below, all
+eight logs alike.
+
+.. code-block:: text
+
+   gatesim/final/run.test=workload.seed1.log
+   FIGURE throughput_bits_per_cycle 8.0000
+   FIGURE latency_max_cycles 269
+   FIGURE cycles 8613
+   BENCH PASS
+
+That check does not cover the hand-off, though. The engine's configuration
+puts its netlist at the bench instance ``dut.u_engine0`` with the top as
+RTL, and the top's configuration gives the ``det_engine`` macro no model,
+so there the engines are RTL. No sign-off check runs the workload on the
+top's netlist with the engines' netlists. ``scripts/latency.sh`` does that,
+in Verilator with cell functions from the kit's typical Liberty and zero
+delay, and judges the two figures against the goals of the locked limits.
+``make latency-rtl`` runs it on the RTL, and ``make latency-netlist`` on the
+netlists with scan that the sign-off runs of both levels write. ``make
+signoff`` runs the latter after both levels.
 
 Runs
 ====
@@ -36,7 +51,8 @@ L1    RTL (``make latency-rtl``)                       1.8 min     pass
 L2    synthesized netlists of both levels, no scan     11.3 min    pass
 L3    placed engine netlist with scan, synthesized     14.5 min    pass
       top
-L4    sign-off netlists of both levels, with scan      not run     not run
+L4    engine's sign-off netlist, synthesized top       11.0 min    pass
+L5    sign-off netlists of both levels, with scan      not run     not run
 ====  ===============================================  ==========  ==========
 
 The netlists of run L2 come from ``flow/synth.tcl`` with the settings of
@@ -65,19 +81,23 @@ beside the top's synthesized netlist of run L2. The netlist is in the form
 that the sign-off netlists take, with SDFH scan flops, repair buffers and
 1,326 tap cells without pins, which the script gives empty modules.
 
+Run L4 took the netlist that the engine's sign-off run after E7 wrote
+(``layout/final.v``, SHA-256 ``f350060d78245714``), again beside the top's
+synthesized netlist.
+
 The figures of the runs are given below.
 
-===========================  ==========  =======  =======  =======  ==============
-Figure                       Bound       L1       L2       L3       L4
-===========================  ==========  =======  =======  =======  ==============
-Worst latency (cycles)       272         269      269      269      not measured
-Throughput (bits per cycle)  7.99        8.0000   8.0000   8.0000   not measured
-Bench cycles                             8613     8613     8613     not measured
-===========================  ==========  =======  =======  =======  ==============
+===========================  ======  ======  ======  ======  ======  ============
+Figure                       Bound   L1      L2      L3      L4      L5
+===========================  ======  ======  ======  ======  ======  ============
+Worst latency (cycles)       272     269     269     269     269     not measured
+Throughput (bits per cycle)  7.99    8.0000  8.0000  8.0000  8.0000  not measured
+Bench cycles                         8613    8613    8613    8613    not measured
+===========================  ======  ======  ======  ======  ======  ============
 
 The netlists take the same 8,613 cycles as the RTL, and the worst latency
 stays 3 cycles under the bound. The sign-off netlists did not exist when
-these runs were made, so run L4 is still to be made with ``make
+these runs were made, so run L5 is still to be made with ``make
 latency-netlist``.
 
 Failures seen
@@ -107,5 +127,5 @@ Every run starts from the simulator's default state of all zeros, not from
 the random starts of the sign-off gate-level check. Zero delay leaves clock
 skew and path delays out, which the sign-off timing checks cover. The
 synthesized netlists have no scan flops, so run L2 says nothing about the
-scan insertion. Run L3 has scan only in the engine, before its clock tree
-and routing, and run L4 on the sign-off netlists is not yet made.
+scan insertion. Runs L3 and L4 have scan only in the engines, and run L5
+on the sign-off netlists of both levels is not yet made.
