@@ -28,20 +28,24 @@ endif
 CHECKS_SCAN        := $(CHECKS_DIR)/scan/$(CHECKS_SOURCE)
 CHECKS_SCAN_INPUTS := scripts/scan_shift.sh scripts/scan_shift.tcl scripts/scan_shift.sv
 
+# Each level's chains are held to the plan that its stitching wrote.
+CHECKS_ENGINE_PLAN := build/det_engine/reports/scan_plan.stil
+CHECKS_TOP_PLAN    := build/det_top/reports/scan_plan.stil
+
 $(CHECKS_DIR)/stamps/scan_engine_$(CHECKS_SOURCE).hash: FORCE | build/kit/kit.done
-	$(call stamp,$@,$(CHECKS_SCAN_INPUTS) $(wildcard macros/*.v) $(CHECKS_ENGINE_DB) $(KIT_HASH))
+	$(call stamp,$@,$(CHECKS_SCAN_INPUTS) $(wildcard macros/*.v) $(CHECKS_ENGINE_DB) $(CHECKS_ENGINE_PLAN) $(KIT_HASH))
 
 $(CHECKS_SCAN)/det_engine/shift.pass: $(CHECKS_DIR)/stamps/scan_engine_$(CHECKS_SOURCE).hash
 	@rm -f $@
-	KIT_DIR=$(KIT_DIR) SCAN_THREADS=$(CHECKS_THREADS) scripts/scan_shift.sh $(CHECKS_ENGINE_DB) $(@D)
+	KIT_DIR=$(KIT_DIR) SCAN_THREADS=$(CHECKS_THREADS) scripts/scan_shift.sh $(CHECKS_ENGINE_DB) $(CHECKS_ENGINE_PLAN) $(@D)
 	touch $@
 
 $(CHECKS_DIR)/stamps/scan_top_$(CHECKS_SOURCE).hash: $(CHECKS_SCAN)/det_engine/shift.pass FORCE | build/kit/kit.done
-	$(call stamp,$@,$(CHECKS_SCAN_INPUTS) $(wildcard macros/*.v) $(CHECKS_TOP_DB) $(CHECKS_SCAN)/det_engine/netlist.v $(KIT_HASH))
+	$(call stamp,$@,$(CHECKS_SCAN_INPUTS) $(wildcard macros/*.v) $(CHECKS_TOP_DB) $(CHECKS_TOP_PLAN) $(CHECKS_ENGINE_PLAN) $(CHECKS_SCAN)/det_engine/netlist.v $(KIT_HASH))
 
 $(CHECKS_SCAN)/det_top/shift.pass: $(CHECKS_DIR)/stamps/scan_top_$(CHECKS_SOURCE).hash
 	@rm -f $@
-	KIT_DIR=$(KIT_DIR) SCAN_THREADS=$(CHECKS_THREADS) scripts/scan_shift.sh $(CHECKS_TOP_DB) $(@D) $(CHECKS_SCAN)/det_engine
+	KIT_DIR=$(KIT_DIR) SCAN_THREADS=$(CHECKS_THREADS) scripts/scan_shift.sh $(CHECKS_TOP_DB) $(CHECKS_TOP_PLAN) $(@D) $(CHECKS_SCAN)/det_engine $(CHECKS_ENGINE_PLAN)
 	touch $@
 
 # -----------------------------------------------------------------------------

@@ -250,42 +250,104 @@ proc report_stage {stage} {
     utl::redirectFileEnd
 }
 # pdngen cuts the landing of every macro via to the SRAM rail under it, on
-# ASAP7's M4 0.096 um tall, and 0.048 um where a rail is clipped. Both are
-# even multiples of the minimum width, which rule M4.W.3 forbids, and the
-# macros' own rails are not in the layout to merge with. Each such landing
-# gets a shape of its net half a minimum width taller on both sides, so it
-# becomes an odd multiple (0.12 or 0.072 um). The core grid's landings are
-# one minimum width tall and stay as they are.
-proc widen_via_landings {layer_name} {
+# ASAP7's M4 0.096 um tall and 0.048 um where it clips a rail. Both are even
+# multiples of the minimum width, which rule M4.W.3 forbids wherever the
+# rail is not drawn (a hardened engine seen from the top), and anything
+# wider than the rail bends it. Each such via is replaced by one cut under
+# a landing three minimum widths tall, centred on the rail, so that it lies
+# inside the rail and is legal alone.
+proc fit_via_landings {lower_name cut_name upper_name} {
     set block   [ord::get_db_block]
     set dbu     [$block getDbUnitsPerMicron]
-    set layer   [[ord::get_db_tech] findLayer $layer_name]
-    set minimum [$layer getWidth]
-    set widened 0
+    set tech    [ord::get_db_tech]
+    set lower   [$tech findLayer $lower_name]
+    set cut     [$tech findLayer $cut_name]
+    set upper   [$tech findLayer $upper_name]
+    set minimum [$lower getWidth]
+
+    # Supply rails of the macros on the lower layer, by net
+    set rails [dict create VDD {} VSS {}]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} continue
+        set bbox   [$inst getBBox]
+        set orient [$inst getOrient]
+        if {$orient ni {R0 MY MX R180}} {
+            error "pdn: [$inst getName] stands in $orient"
+        }
+        foreach name {VDD VSS} {
+            set mterm [$master findMTerm $name]
+            if {$mterm eq "NULL"} continue
+            foreach mpin [$mterm getMPins] {
+                foreach box [$mpin getGeometry] {
+                    if {[$box getTechLayer] ne $lower} continue
+                    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+                    if {$orient in {MY R180}} {
+                        lassign [list [expr {[$master getWidth] - $x2}] [expr {[$master getWidth] - $x1}]] x1 x2
+                    }
+                    if {$orient in {MX R180}} {
+                        lassign [list [expr {[$master getHeight] - $y2}] [expr {[$master getHeight] - $y1}]] y1 y2
+                    }
+                    dict lappend rails $name [list [expr {[$bbox xMin] + $x1}] [expr {[$bbox yMin] + $y1}] \
+                                                   [expr {[$bbox xMin] + $x2}] [expr {[$bbox yMin] + $y2}]]
+                }
+            }
+        }
+    }
+
+    set fitted 0
+    set vias [dict create]
     foreach name {VDD VSS} {
         foreach swire [[$block findNet $name] getSWires] {
-            set landings {}
+            set replace {}
             foreach box [$swire getWires] {
                 if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
                 lassign [$box getViaXY] x y
                 foreach shape [[$box getBlockVia] getBoxes] {
-                    if {[$shape getTechLayer] ne $layer} continue
+                    if {[$shape getTechLayer] ne $lower} continue
                     set height [expr {[$shape yMax] - [$shape yMin]}]
                     if {$height % $minimum} {
-                        error "pdn: a $layer_name via landing of [expr {$height / double($dbu)}] um on $name is no multiple of the minimum width"
+                        error "pdn: a $lower_name via landing of [expr {$height / double($dbu)}] um on $name is no multiple of the minimum width"
                     }
                     if {($height / $minimum) % 2} continue
-                    lappend landings [list [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin] - $minimum / 2}] \
-                                           [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax] + $minimum / 2}]]
+                    set x1 [expr {$x + [$shape xMin]}]
+                    set y1 [expr {$y + [$shape yMin]}]
+                    set x2 [expr {$x + [$shape xMax]}]
+                    set y2 [expr {$y + [$shape yMax]}]
+                    set rail {}
+                    foreach candidate [dict get $rails $name] {
+                        lassign $candidate rx1 ry1 rx2 ry2
+                        if {$rx1 <= $x1 && $x2 <= $rx2 && $ry1 <= $y1 && $y2 <= $ry2} {
+                            set rail $candidate
+                        }
+                    }
+                    if {$rail eq ""} {
+                        error "pdn: a $lower_name via landing on $name at [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] lies on no macro rail"
+                    }
+                    lappend replace [list $box [expr {($x1 + $x2) / 2}] [expr {([lindex $rail 1] + [lindex $rail 3]) / 2}] \
+                        [expr {$x2 - $x1}] [$box getWireShapeType]]
                 }
             }
-            foreach landing $landings {
-                odb::dbSBox_create $swire $layer {*}$landing BLOCKWIRE
-                incr widened
+            foreach item $replace {
+                lassign $item box x y width shape_type
+                set key $width
+                if {![dict exists $vias $key]} {
+                    set via [odb::dbVia_create $block ${lower_name}_${upper_name}_landing_$width]
+                    set half_x [expr {$width / 2}]
+                    set half_landing [expr {3 * $minimum / 2}]
+                    set half_cut [expr {$minimum / 2}]
+                    odb::dbBox_create $via $lower -$half_x -$half_landing $half_x $half_landing
+                    odb::dbBox_create $via $cut   -$half_x -$half_cut     $half_x $half_cut
+                    odb::dbBox_create $via $upper -$half_x -$half_landing $half_x $half_landing
+                    dict set vias $key $via
+                }
+                odb::dbSBox_destroy $box
+                odb::dbSBox_create $swire [dict get $vias $key] $x $y $shape_type
+                incr fitted
             }
         }
     }
-    utl::info FLW 24 "pdn: $widened $layer_name via landings widened to an odd multiple of [expr {$minimum / double($dbu)}] um"
+    utl::info FLW 24 "pdn: $fitted $lower_name to $upper_name vias fitted inside their macro rails"
 }
 
 

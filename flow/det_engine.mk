@@ -229,7 +229,7 @@ det_engine-gds:       $(ENGINE_GDS) $(ENGINE_IMAGE)
 det_engine-views:     $(ENGINE_VIEW_FILES)
 
 det_engine-signoff: $(ENGINE_GDS)
-	$(SIGNOFF) run signoff/det_engine.toml --out $(BUILD)/signoff/det_engine -j $(ENGINE_THREADS)
+	$(SIGNOFF) run signoff/det_engine.toml --out $(BUILD)/signoff/det_engine -j $(ENGINE_THREADS) $(SIGNOFF_ARGS)
 
 det_engine-check: $(ENGINE_PLACED)
 	$(call engine_check,$(ENGINE_PLACED),$(ENGINE_DIR)/logs/check_floorplan.log)

@@ -258,7 +258,7 @@ det_top-gds:       $(TOP_GDS) $(TOP_PICTURE)
 
 # A top's drc takes most of the run, so the whole run stays outside CI.
 det_top-signoff: $(TOP_GDS)
-	$(SIGNOFF) run signoff/det_top.toml --out $(BUILD)/signoff/det_top -j $(TOP_THREADS)
+	$(SIGNOFF) run signoff/det_top.toml --out $(BUILD)/signoff/det_top -j $(TOP_THREADS) $(SIGNOFF_ARGS)
 
 det_top-early: $(TOP_PLACED)
 	$(SIGNOFF) run signoff/det_top.toml --early $(TOP_PLACED)
