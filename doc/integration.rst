@@ -53,13 +53,13 @@ Lane k of ``smp_data`` (bits 27k+26:27k)  west    y from Yk + 8 to Yk + 98.28   
 ``scan_in``, ``scan_out`` 16 to 18        west    y from 1.08 to 13.12                 clk     588 ps
 ``llr_valid``, ``llr_data``               east    y from 15.12 to 242.48               clk     590 ps out
 ``llr_ready``                             east    y from 15.12 to 242.48               clk     590 ps in
-``hclk``                                  south   x from 15.12 to 117.18
-``hresetn``, ``hsel``, ``haddr``,         south   x from 15.12 to 117.18               hclk    1,000 ps in
+``hclk``                                  south   x from 15.12 to 121.50
+``hresetn``, ``hsel``, ``haddr``,         south   x from 15.12 to 121.50               hclk    1,000 ps in
 ``htrans``, ``hwrite``, ``hsize``,
 ``hburst``, ``hprot``, ``hwdata``,
 ``hready``
-``hreadyout``, ``hresp``, ``hrdata``      south   x from 15.12 to 117.18               hclk    1,000 ps out
-``scan_in[19]``, ``scan_out[19]``         south   x from 15.12 to 117.18               hclk    1,250 ps
+``hreadyout``, ``hresp``, ``hrdata``      south   x from 15.12 to 121.50               hclk    1,000 ps out
+``scan_in[19]``, ``scan_out[19]``         south   x from 15.12 to 121.50               hclk    1,250 ps
 ========================================  ======  ===================================  ======  ==========
 
 Yk is the south edge of ``u_engine<k>``, planned at 15.12, 123.66, 232.20
@@ -199,20 +199,22 @@ Scan is full. Every flop is a multiplexed scan flop (SDFH), the
 synchronizers included, and no chain ends on a synchronizer's first stage.
 The 20 chains are listed below. Chain lengths are in flops.
 
-========  ======  =====================================  =======  =====================
+========  ======  =====================================  =======  ==============
 Chains    Clock   Flops                                  Length   Run
-========  ======  =====================================  =======  =====================
+========  ======  =====================================  =======  ==============
 0 to 15   clk     chain c of ``u_engine<k>`` is          981 or   E7
                   chain 4k + c                           982
-16 to 18  clk     the top's ``clk`` flops, by x          about    to be confirmed in
-                  position                               708      the final run
-19        hclk    the top's ``hclk`` flops               136      T5
-========  ======  =====================================  =======  =====================
+16 to 18  clk     the top's ``clk`` flops, by x          708      after T5
+                  position
+19        hclk    the top's ``hclk`` flops               136      after T5
+========  ======  =====================================  =======  ==============
 
 Engine chains 0 and 2 hold 981 flops and chains 1 and 3 hold 982. The top's
-run T5 had 2,124 ``clk`` flops on one chain, which are now split over three,
-so that no top chain is longer than an engine chain. The longest chain sets
-the shift load at 982 cycles, 9.82 us at 100 MHz.
+run T5 had 2,124 ``clk`` flops on one chain, which the run after T5 split
+over three at stitching, so that no top chain is longer than an engine
+chain. The scan shift check of the final runs is still to confirm the
+lengths on the routed databases. The longest chain sets the shift load at
+982 cycles, 9.82 us at 100 MHz.
 
 SDFH has only an inverted output, so every stage of a chain inverts and a
 chain of odd length returns its input inverted. The exact order of the cells
@@ -256,11 +258,11 @@ of the pads, for the planned die, are given below.
 =====  ==========================  =================================  =====
 Net    x (um)                      y (um)                             Bumps
 =====  ==========================  =================================  =====
-VDD    28, 68, 108, 148            26.94 + 30n, for n from 0 to 13    56
-VSS    8, 48, 88, 128              11.94 + 30n, for n from 0 to 14    60
+VDD    12, 52, 92, 132             11.94 + 30n, for n from 0 to 14    60
+VSS    32, 72, 112, 152            26.94 + 30n, for n from 0 to 13    56
 =====  ==========================  =================================  =====
 
-The ten pads at x = 128 and 148 um above y = 296 um lie over the keep-out.
+The ten pads at x = 132 and 152 um above y = 296 um lie over the keep-out.
 They carry only power, like the mesh under them.
 
 IR-drop shares
@@ -287,13 +289,14 @@ The measured drops are in section `Measured figures`_.
 Floorplan and keep-out
 ======================
 
-The planned die is 159.30 um wide (W) and 443.88 um high (H), derived from
-the engine's outline in the detector specification (section Top-level
-floorplan). The four engines stand as rows from the south, with the sample
+The die follows from the engine's outline as the detector specification
+derives it (section Top-level floorplan). With the engine of 105.84 um by
+98.28 um in the floorplan of the runs after E7 and T5, it is 164.70 um wide
+(W) and 443.88 um high (H). The four engines stand as rows from the south, with the sample
 lanes entering their west edges and the LLRs leaving their east edges.
 
-The keep-out is the north-east corner, x from 0.8 W (127.44 um) and y from
-2H/3 (295.92 um), 31.86 um by 147.96 um. The block places nothing in it and
+The keep-out is the north-east corner, x from 0.8 W (131.76 um) and y from
+2H/3 (295.92 um), 32.94 um by 147.96 um. The block places nothing in it and
 routes nothing in it on M1 to M7, and none of its pins lies on the keep-out's
 stretch of the die edge. Only the VDD and VSS mesh on M8 and M9 crosses it.
 The monitor is placed there by the SoC, and its wiring must enter from the
@@ -407,9 +410,9 @@ bound. Earlier runs are recorded in the run table.
 Figure                          Level        Plan or bound       Measured              Run
 ==============================  ===========  ==================  ====================  ====
 Die area                        det_engine   at most 10,500 um2  to be measured in
-                                             (9,934.9 planned)   the final run
+                                             (10,402 planned)    the final run
 Die area                        det_top      at most 74,500 um2  to be measured in
-                                             (70,710 planned)    the final run
+                                             (73,107 planned)    the final run
 Utilization at placement        det_engine   54% start           to be measured in
                                                                  the final run
 Utilization with macros         det_top      none                to be measured in

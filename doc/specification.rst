@@ -995,18 +995,20 @@ The top has 20 chains, listed below. Chain 4k + c is chain c of
 than an engine chain, and its ``hclk`` flops form a chain of their own. A
 chain of the top never ends on the first stage of a synchronizer.
 
-========  ======  ==========================  ======================  =============
-Chains    Clock   Flops                       Length                  Run
-========  ======  ==========================  ======================  =============
-0 to 15   clk     the engines' chains         981 (c = 0, 2) and      E7
-                                              982 (c = 1, 3)
-16 to 18  clk     the top's ``clk`` flops     about 708 each          final run, to
-                                                                      be confirmed
-19        hclk    the top's ``hclk`` flops    136                     T5
-========  ======  ==========================  ======================  =============
+==========  ======  ==========================  ======================  ===========
+Chains      Clock   Flops                       Length                  Run
+==========  ======  ==========================  ======================  ===========
+0 to 15     clk     the engines' chains         981 (c = 0, 2) and      E7
+                                                982 (c = 1, 3)
+16 to 18    clk     the top's ``clk`` flops     708 each                after T5
+19          hclk    the top's ``hclk`` flops    136                     after T5
+==========  ======  ==========================  ======================  ===========
 
-The top's ``clk`` flops were one chain of 2,124 in run T5. A synthesis of
-the top at commit ``5959ccc`` has the same 2,124 ``clk`` flops and 136
-``hclk`` flops, which gives 708 for each of the three ``clk`` chains. The longest chain is 982 flops, so a shift load takes 982 cycles.
+The top's ``clk`` flops were one chain of 2,124 in run T5. In the top's run
+after T5 the stitching gave three chains of 708 and one of 136, as its STIL
+plan and its chain report after the clock tree show, and the engine's run
+after E7 kept the engine chains at 981 and 982. The scan shift check of the
+final runs is still to confirm them on the routed databases. The longest
+chain is 982 flops, so a shift load takes 982 cycles.
 SDFH has only an inverted output, so every stage of a chain inverts, and a
 chain returns its input inverted when it holds an odd number of stages.
