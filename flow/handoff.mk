@@ -50,13 +50,13 @@ $(HANDOFF_COPIES): $(HANDOFF_WORK)/stamps/inputs.hash
 	mkdir -p $(HANDOFF)/gds $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/scan $(HANDOFF)/kit
 	@rm -f $@.partial
 	copy() { cp $$2 $(HANDOFF)/$$1 && printf '%s\t%s\t%s\n' "$$1" "$$2" "$$3" >> $@.partial; }; \
-	copy gds/det_engine.gds     $(ENGINE_GDS)                                  "det_engine GDS stream"; \
-	copy gds/det_top.gds        $(TOP_GDS)                                     "det_top GDS stream"; \
-	copy netlist/det_engine.v   $(HANDOFF_SIGNOFF)/det_engine/layout/final.v   "signoff run det_engine"; \
-	copy netlist/det_top.v      $(HANDOFF_SIGNOFF)/det_top/layout/final.v      "signoff run det_top"; \
-	copy scan/det_engine.stil   $(ENGINE_DIR)/reports/scan_plan.stil           "det_engine global placement"; \
-	copy scan/det_top.stil      $(TOP_DIR)/reports/scan_plan.stil              "det_top placement"; \
-	copy kit/kit_setup.sh       flow/kit_setup.sh                              "repository"; \
+	copy gds/det_engine.gds   $(ENGINE_GDS)                                 "det_engine GDS stream"; \
+	copy gds/det_top.gds      $(TOP_GDS)                                    "det_top GDS stream"; \
+	copy netlist/det_engine.v $(HANDOFF_SIGNOFF)/det_engine/layout/final.v  "signoff run det_engine"; \
+	copy netlist/det_top.v    $(HANDOFF_SIGNOFF)/det_top/layout/final.v     "signoff run det_top"; \
+	copy scan/det_engine.stil $(ENGINE_DIR)/reports/scan_plan.stil          "det_engine global placement"; \
+	copy scan/det_top.stil    $(TOP_DIR)/reports/scan_plan.stil             "det_top placement"; \
+	copy kit/kit_setup.sh     flow/kit_setup.sh                             "repository"; \
 	for level in $(HANDOFF_LEVELS); do \
 	    for spef in $(HANDOFF_SIGNOFF)/$$level/parasitics/*.spef; do \
 	        corner=$$(basename $$spef .spef); \

@@ -48,7 +48,7 @@ def verdict(level):
         report = json.load(channel)
     if "verdict" not in report:
         sys.exit("handoff: %s/%s/report.json has no verdict" % (signoff, level))
-    return report["verdict"]
+    return "SIGNOFF " + report["verdict"]
 
 
 # -----------------------------------------------------------------------------
