@@ -27,17 +27,18 @@ foreach corner [flow_setting FLOW_CORNERS] {
     read_spef -corner $corner [file rootname $output].spef
 }
 
-# Misses of the routed database at the flow's margins
+# Misses of the routed database: slew and capacitance violations, and the
+# worst setup (scan_en held low) and hold slack in ps
 proc eco_misses {} {
-    sta::find_timing
     set_case_analysis 0 [get_ports scan_en]
-    set setup [sta::endpoint_violation_count max]
+    set setup [expr {round(1e12 * [sta::worst_slack_cmd max] * 10) / 10.0}]
     unset_case_analysis [get_ports scan_en]
+    set hold [expr {round(1e12 * [sta::worst_slack_cmd min] * 10) / 10.0}]
     return [list \
         slew  [sta::max_slew_violation_count] \
         cap   [sta::max_capacitance_violation_count] \
         setup $setup \
-        hold  [sta::endpoint_violation_count min]]
+        hold  $hold]
 }
 
 set before [eco_misses]
@@ -108,10 +109,14 @@ if {$moved} {
 }
 
 # -----------------------------------------------------------------------------
-# Incremental routing of the changed nets
+# Routing of the changed design
 # -----------------------------------------------------------------------------
-# Every net on a changed cell loses its wires and is routed again, globally
-# and then in detail. The router keeps every other net as it is.
+# Incremental global routing gives the nets on changed cells new guides, and
+# every other net keeps those of global routing. The detailed router, given
+# the routed wires of the untouched nets, began with 175,755 violations here
+# (162,550 in run T5) although no unchanged cell had moved and every net had
+# its guides, so every signal wire is removed and all nets are routed again
+# inside their guides.
 set touched [dict create]
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
@@ -120,14 +125,18 @@ foreach inst $changed {
         dict set touched [$net getName] $net
     }
 }
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+puts $summary "touched [dict size $touched] nets"
+global_route -end_incremental -congestion_report_file $reports/6_3_congestion.rpt
+
+set cleared 0
+if {[llength $changed]} {
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
     }
 }
-puts $summary "rerouted [dict size $touched] nets"
-global_route -end_incremental -congestion_report_file $reports/6_3_congestion.rpt
+puts $summary "cleared [set cleared] routed nets"
 
 filler_placement [flow_setting TOP_FILL_CELLS]
 check_placement -verbose
