@@ -7,25 +7,479 @@ Own Checks on Bad Inputs
 Outcome
 =======
 
-Each of the project's five check scripts passed on its good input and
-printed a FAIL line for a fault planted in a copy of that input. The good
-inputs are the placed databases of runs E5 (``det_engine``) and T3
-(``det_top``) and the RTL. The one FAIL on a good input is flat timing at
-the fast corner, where hold is not repaired before the clock tree. Three
-weaknesses were found on the way (section `Weaknesses`_). A scan flop with
-an open clock pin stops the scan netlist step with a Tcl error, a reordered
-scan chain passes, and one missing reset floods the four-state log with
-assertion lines.
+Every rule and script of the project's own checks has now passed on a good
+input and printed a FAIL line for a fault planted in a copy of it, with two
+exceptions given below. The second round, recorded in sections 2 to 5, covers
+what the first round (section 6) left out: the ``withdrawn``,
+``utilization``, ``pin_sides``, ``chains``, ``slvt`` and ``engine_rows``
+rules of the floorplan check, the keep-out script on a routed database, flat
+timing in the shift mode and the four-state simulation on the other cases.
 
-The scripts were run from the root of a scratch checkout at commit
-``b53b2ae``. Its ``build/`` held links to the two placed databases, the
-engine's synthesized netlist and the kit copy of run T3, and every output
-folder was under it. Each bad database was written by a short OpenROAD
-session (``read_db``, an odb edit, ``write_db``) to ``build/bad/``, and the
-original databases were not changed. Each run used one thread, or two for
-the Verilator build of the scan bench.
+Two rules were changed before the second round (commit ``c5cf42e``). The
+utilization rule now judges the engine at the floorplan checkpoint, at 53 to
+55%, where the placed band of 50 to 72% had accepted a 57% outline. The
+chains rule now checks each chain's clock and its order against the scan
+plan, and the top's pin plan follows chain 19 to the south edge. The
+four-state script runs every segment of any case and no longer floods its
+log (commit ``3c3d953``).
 
-The verdicts are listed below.
+The good inputs of the second round are the checkpoints of the rebuild on the
+103.68 um engine outline (commit ``3865a0e``). The engine's floorplan,
+global-placement and placed checkpoints and the top's floorplan and placed
+checkpoints were copied with their scan plans (``reports/scan_plan.stil``)
+into a scratch checkout, the kit was made there by ``flow/kit_setup.sh``, and
+every bad checkpoint was written beside them by
+``tests/cases/planted/plant.tcl``. Each run used one thread.
+
+The verdicts of the second round are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 14 32 16
+
+   * - Check
+     - Good input
+     - Verdict
+     - Bad input
+     - Verdict
+   * - ``utilization``
+     - engine floorplan, 54.0%
+     - PASS
+     - core narrowed to 98.928 um (``core_narrowed``)
+     - FAIL, 56.8%
+   * - ``pin_sides``
+     - engine placed
+     - PASS
+     - ``lane_valid`` on the south edge (``pin_off_side``)
+     - FAIL
+   * - ``chains``
+     - engine placed, top placed
+     - PASS
+     - chain 1 broken at stage 490 (``chain_broken``)
+     - FAIL
+   * -
+     -
+     -
+     - stages 490 and 491 of chain 1 swapped (``chain_swapped``)
+     - FAIL
+   * -
+     -
+     -
+     - an ``hclk`` flop moved into chain 18 (``hclk_flop_on_clk_chain``)
+     - FAIL
+   * - ``slvt``
+     - engine placed, 3.0%
+     - PASS
+     - 30% of the cells SLVT (``slvt_share``)
+     - FAIL
+   * - ``engine_rows``
+     - top placed
+     - PASS
+     - ``u_engine2`` 4.32 um north (``engine_raised``)
+     - FAIL
+   * - ``withdrawn``
+     - repository at ``0011b45``
+     - PASS
+     - engine floorplan script naming the withdrawn shape
+     - FAIL
+   * - ``keepout.tcl``
+     - top routed, before the ECO stage
+     - PASS
+     - M5 segment of ``llr_valid`` in the keep-out (``keepout_wire``)
+     - FAIL ``keepout_wires``
+   * - ``flat_timing.tcl``, shift
+     - both placed levels
+     - FAIL on hold by 1 ps
+     - clk scan input delay doubled (``shift_scan_in_delay.diff``)
+     - FAIL on setup
+   * - ``xcheck.sh``
+     - RTL, all eight cases
+     - XCHECK PASS
+     - output FIFO occupancy without reset, case ``apply``
+     - FAIL
+
+The two exceptions are these. The ``withdrawn`` rule fails on the repository
+from commit ``2450589`` on, because the integration datasheet names the
+withdrawn shape (section 2.6). Flat timing in the shift mode fails its good placed
+input on hold by 1 ps, as placed databases do before hold repair, so only its
+setup side was seen to pass and then fail (section 4).
+
+Floorplan check
+===============
+
+Utilization at the floorplan
+----------------------------
+
+The engine's outline is sized at the floorplan stage, where the cells are the
+synthesized netlist with its scan flops swapped in and nothing buffered. The
+rule therefore reads the floorplan checkpoint, named by ``FLOW_FLOORPLAN``,
+in a database of its own beside the database under test. It sums every cell
+that is not a macro, a tap, an end cap or fill, so the tie cells count and
+the taps do not, exactly as the floorplan stage does before it places the
+taps. The sum is divided by the checkpoint's core area less the macros. The
+rule refuses a floorplan checkpoint whose die differs from that of the
+database under test, and it still fails on any unplaced instance in the
+database under test.
+
+The floorplan stage of the rebuild printed the line below, and the rule
+found the same figure.
+
+.. code-block:: text
+
+   [INFO FLW-0021] outline: core 103.68 x 96.12 um = 9965.7 um2, standard-cell utilization 54.0%
+
+.. code-block:: text
+
+   PASS utilization: 54.0% at the floorplan, 4938.8 um2 of cells in 9146.4 um2 outside the macros (plan 53 to 55%), 0 unplaced
+
+The figures of both rules are compared below. The earlier rule measured the
+placed database with the taps counted. Its figure for the 98.928 um core is
+that of run E7 as recorded, and the others were run here.
+
+==========================  ========================  ======================
+Input                       Rule before ``c5cf42e``   Rule of ``c5cf42e``
+==========================  ========================  ======================
+Engine, 103.68 um core      54.1% placed, PASS        54.0% floorplan, PASS
+Engine, 98.928 um core      57.0% placed, PASS (E7)   56.8% floorplan, FAIL
+Top                         6.4% placed, PASS         4.9% floorplan, PASS
+==========================  ========================  ======================
+
+For the bad input, ``plant.tcl`` (``core_narrowed``) cut 88 sites off the
+east end of every row of a copy of the engine's floorplan checkpoint and set
+its core to 98.928 um, the width before commit ``3865a0e``, in the same die.
+The placed checkpoint was the good one.
+
+.. code-block:: text
+
+   plant: core 98.928 x 96.120 um
+   FAIL utilization: 56.8% at the floorplan, 4938.8 um2 of cells in 8689.7 um2 outside the macros (plan 53 to 55%), 0 unplaced
+
+The floorplan checkpoint that the flow wrote at the old width before the
+rebuild gave the same 56.8% in its own FLW-0021 line. Paired with the new
+placed checkpoint it was refused.
+
+.. code-block:: text
+
+   FAIL utilization: could not be checked: .../engine_floorplan_98928.odb has another die than build/det_engine/4_placed.odb
+
+The top is not sized by utilization. Its outline follows from the four
+engines, the strips, the channels and the keep-out, so its band of 3 to 25%
+only catches a gross error. The top's floorplan report gives 5.7% because it
+counts the 7,793 taps. The make files do not pass ``FLOW_FLOORPLAN``
+yet, so ``det_engine-check``, ``det_engine-ci`` and ``det_top-check`` fail
+this rule with ``FLOW_FLOORPLAN is not set`` until they do.
+
+The engine's commands were those of ``make det_engine-check`` with the
+floorplan checkpoint added, as below, and the global-placement checkpoint of
+``make det_engine-ci`` gave the same verdicts. The top used ``TOP_ENV`` in
+the same way.
+
+.. code-block:: text
+
+   env FLOW_DESIGN=det_engine FLOW_THREADS=8 FLOW_CORNERS=slow FLOW_NETLIST=build/det_engine/1_synth.v \
+       KIT_DIR=build/kit/asap7 FLOW_MACROS="fakeram7_64x28 fakeregfile_64x64" \
+       FLOW_SDC=constraints/det_engine.func.sdc FLOW_REPORTS=build/det_engine/reports \
+       ENGINE_CORE_WIDTH=103.68 ENGINE_CORE_HEIGHT=96.12 ENGINE_CORE_MARGIN=1.08 ENGINE_UTILIZATION=54 \
+       FLOW_MAX_LAYER=M6 ENGINE_PIN_LAYER_H=M4 ENGINE_PIN_LAYER_V=M5 ENGINE_PLACE_DENSITY=0.70 \
+       FLOW_INPUT=build/det_engine/4_placed.odb FLOW_FLOORPLAN=build/det_engine/2_floorplan.odb \
+       openroad -no_init -no_splash -exit -threads 1 scripts/check_floorplan.tcl
+
+Every bad engine run below used this command with ``FLOW_INPUT`` set to the
+bad copy (``build/bad/engine_<fault>.odb``), and every bad top run the top's
+command with ``build/bad/top_<fault>.odb``. Each printed every other rule as
+the good input did. The good engine passed every rule on the scratch
+checkout at commit ``0011b45``. From commit ``2450589`` on, the withdrawn
+rule fails on the repository itself (section 2.6), so every later run, good
+or bad, printed that FAIL line too.
+
+Pin sides
+---------
+
+``pin_off_side`` placed ``lane_valid`` on the south edge at x = 49.98 um
+with ``place_pin``.
+
+.. code-block:: text
+
+   FAIL pin_sides: 199 signal ports, 1 off their side {lane_valid (not on the left edge)}, 0 unplanned
+
+At the top, the pin plan still put chain 17 on the south edge after commit
+``730a16f`` moved it to the west edge and gave the south edge to chain 19.
+The rule before ``c5cf42e`` failed the good placed top for that reason.
+
+.. code-block:: text
+
+   FAIL pin_sides: 331 signal ports, 4 off their side {scan_in[17] (not on the bottom edge)} {scan_in[19] (not on the left edge)} {scan_out[17] (not on the bottom edge)} {scan_out[19] (not on the left edge)}, 0 unplanned
+
+With chain 19 on the south edge in the plan the top passed.
+
+Scan chains
+-----------
+
+The rule traces every planned chain from ``scan_in[k]`` through each scan
+flop's SI and QN to ``scan_out[k]``, through buffers. It then checks that
+every flop of the chain is reached from the chain's own clock port through
+buffers, inverters and clock gates, and that the traced cells match the
+chain of the same port in the STIL scan plan, cell by cell. The good runs
+printed the lines below.
+
+.. code-block:: text
+
+   PASS chains: 4 chains (0 clk 981, 1 clk 982, 2 clk 981, 3 clk 982), 3926 of 3926 scan flops on chains, checked against the scan plan, 0 faults
+   PASS chains: 4 chains (16 clk 708, 17 clk 708, 18 clk 708, 19 hclk 136), 2260 of 2260 scan flops on chains, checked against the scan plan, 0 faults
+
+``chain_broken`` moved the SI pin of stage 490 of engine chain 1
+(``u_backward_bmu.nearest_stage3[3][1]``) to ``_00435_``, the output of
+stage 488.
+
+.. code-block:: text
+
+   FAIL chains: 4 chains (0 clk 981, 1 clk 490, 2 clk 981, 3 clk 982), 3434 of 3926 scan flops on chains, checked against the scan plan, 3 faults {_00435_ feeds two scan inputs} {scan_in[1] does not end at scan_out[1]} {chain 1 leaves the scan plan at stage 490}
+
+``chain_swapped`` exchanged stages 490 and 491 of the same chain by moving
+three SI pins, so the chain stayed whole with its length. The rule before
+``c5cf42e`` passed it, as the scan shift check did in the first round
+(weakness 2).
+
+.. code-block:: text
+
+   before: PASS chains: 4 chains of 981, 982, 981, 982 flops, 3926 of 3926 scan flops on chains
+   after:  FAIL chains: 4 chains (0 clk 981, 1 clk 982, 2 clk 981, 3 clk 982), 3926 of 3926 scan flops on chains, checked against the scan plan, 1 faults {chain 1 leaves the scan plan at stage 490}
+
+At the top, ``hclk_flop_on_clk_chain`` took the first flop of chain 19
+(``u_config.u_slave.taps[13]``, on ``hclk``) out of that chain and put it
+into chain 18 after stage 100. The rule before ``c5cf42e`` never used the
+chain's clock and passed it with the new lengths (708, 708, 709, 135).
+
+.. code-block:: text
+
+   FAIL chains: 4 chains (16 clk 708, 17 clk 708, 18 clk 709, 19 hclk 135), 2260 of 2260 scan flops on chains, checked against the scan plan, 3 faults {1 flops of chain 18 not on clk, first u_config.u_slave.taps\[13\]$_SDFFE_PN0P_} {chain 18 leaves the scan plan at stage 101} {chain 19 leaves the scan plan at stage 0}
+
+SLVT share
+----------
+
+The rule now counts only cells with a signal pin, so taps and the fill of a
+routed database no longer dilute the share. ``slvt_share`` swapped LVT and
+RVT cells for their SLVT twins with ``swapMaster`` until 30% of the logic
+cells were SLVT (9,362 cells swapped).
+
+.. code-block:: text
+
+   PASS slvt: 1030 of 34640 cells SLVT, 3.0% (at most 28%)
+   FAIL slvt: 10392 of 34640 cells SLVT, 30.0% (at most 28%)
+
+Engine rows
+-----------
+
+The rule checks that the four engines stand in one column from the south in
+the planned order, with channels between them and beside the keep-out wider
+than zero and at most 12 um. It now also checks that the keep-out starts
+beside the upper half of ``u_engine2``, so that the east channel is the one
+that the two upper engines face. The good top printed the line below.
+
+.. code-block:: text
+
+   PASS engine_rows: channels 10.30, 10.25, 10.25, east 10.80 um (at most 12.0), keep-out from y = 295.92 um beside u_engine2 (232.22 to 330.50 um), 0 faults
+
+``engine_raised`` moved ``u_engine2`` from y = 232.224 um to 236.544 um
+(placement status kept LOCKED).
+
+.. code-block:: text
+
+   FAIL engine_rows: channels 10.30, 14.57, 5.93, east 10.80 um (at most 12.0), keep-out from y = 295.92 um beside u_engine2 (236.54 to 334.82 um), 1 faults {channel below u_engine2 is 14.57 um}
+
+The keep-out rule passed the same top (32.94 x 147.96 um at the north-east
+corner, 0 faults), which is a fifth of the 164.70 um width and a third of the
+443.88 um height.
+
+Withdrawn shape
+---------------
+
+The rule greps every repository file except the kit set-up script, and the
+netlists, DEF, scripts and views in ``build/``, for the shape that the kit
+set-up script withdraws. It passed on the scratch checkout at commit
+``0011b45``. For the bad input the shape was written into the engine's
+floorplan script there, in place of ``fakeregfile_64x64`` on its
+``stack_macros`` line, by the two commands in Rinkite-DET Planted Faults,
+section Source faults.
+
+.. code-block:: text
+
+   PASS withdrawn: 147 repository files and build/ searched, 0 name the withdrawn shape
+   FAIL withdrawn: 147 repository files and build/ searched, 1 name the withdrawn shape flow/det_engine/floorplan.tcl
+
+From commit ``2450589`` on, the rule fails on the repository itself, because
+the Memories and kit section of the integration datasheet names the shape.
+
+.. code-block:: text
+
+   FAIL withdrawn: 150 repository files and build/ searched, 1 name the withdrawn shape doc/integration.rst
+
+Keep-out on a routed database
+=============================
+
+The top's final database was not written, because the ECO stage ended on a
+segmentation fault after its extraction (``Signal 11 received`` in its log).
+The script was therefore run on the routed checkpoint before it,
+``6_2_detail_route.odb``, in final mode, which fails when no signal net is
+routed. Both rules passed.
+
+.. code-block:: text
+
+   env KEEPOUT_DB=build/det_top/6_2_detail_route.odb KEEPOUT_SOURCE=final \
+       openroad -no_init -no_splash -exit -threads 1 scripts/keepout.tcl
+
+.. code-block:: text
+
+   PASS keepout_pins: 0 of 331 signal ports inside the keep-out (x from 131.76 um, y from 295.92 um)
+   PASS keepout_wires: 14368 routed signal nets, 245156 shapes, 0 inside the keep-out
+
+``keepout_wire`` appended one M5 segment to the routed wire of
+``llr_valid`` with ``odb::dbWireEncoder`` (``append``), at x = 140.00 um from
+y = 285.92 um to 315.92 um, so it enters the keep-out from below. The net
+keeps the rest of its route.
+
+.. code-block:: text
+
+   PASS keepout_pins: 0 of 331 signal ports inside the keep-out (x from 131.76 um, y from 295.92 um)
+   FAIL keepout_wires: 14368 routed signal nets, 245157 shapes, 1 inside the keep-out {llr_valid on M5}
+
+The final database itself was not checked (section 8).
+
+Flat timing in the shift mode
+=============================
+
+The sign-off netlists of the top (``build/signoff/det_top/layout/final.v``)
+did not exist, so both levels were timed from their placed checkpoints as
+``make CHECKS_SOURCE=placed checks-flat`` times them, with ideal clocks and
+parasitics estimated from placement. The estimate step of each level and the
+shift-mode runs at both corners were run by hand into
+``build/checks/flat/placed/``.
+
+The script at commit ``37bc820`` stopped on the good input before its
+verdict, in the engine-boundary report added by commit ``0c4f207``, at both
+corners. The functional mode at the slow corner did reach its verdict.
+
+.. code-block:: text
+
+   FAIL flat_timing: shift slow: boundary: no clk arrival at 16 of 158 registers on the top side, u_engine0 engine to top, first u_output_stage.occupancy[0]$_SDFF_PN0_/CLK
+
+The registers without an arrival are those behind the architectural clock
+gates. With ``scan_en`` held at 1 by case analysis, OpenSTA does not carry
+``clk`` through the ``ICGx*`` cells, so every flop behind a gate is
+unclocked in the shift mode and its paths are unconstrained. A query on the
+flat design showed it directly. The scan-input path to
+``u_output_stage.entries[8][15]`` was unconstrained, and it became a ``clk``
+path at -108 ps with the bad SDC below once the case analysis on ``scan_en``
+was removed. Of the 19 ``clk`` scan inputs, only those of chains 16 and 17
+reach a constrained first flop. The paths from ``scan_in[0]``,
+``scan_in[5]`` and ``scan_in[18]`` were queried and found unconstrained.
+
+The shift-mode runs were therefore made with the script as it stood before
+commit ``0c4f207`` (last changed in ``c2b1fb3``), which has no boundary
+report. The good input failed on hold by 1 ps at the slow corner and by 9 ps
+at the fast corner, since hold is not repaired before the clock tree. The worst hold path at the slow corner is
+``scan_in[16]`` into ``g_levels[0].copy[10]`` at -0.67 ps.
+
+.. code-block:: text
+
+   FAIL flat shift slow  setup WNS    4.314 ns  TNS     0.000 ns  hold WNS   -0.001 ns  TNS    -0.001 ns  (estimated from placement, ideal clocks)
+   FAIL flat shift fast  setup WNS    4.532 ns  TNS     0.000 ns  hold WNS   -0.009 ns  TNS    -0.752 ns  (estimated from placement, ideal clocks)
+
+For the bad input, ``shift_scan_in_delay.diff`` was applied to a copy of
+``constraints/det_top.shift.sdc``, so the ``clk`` scan inputs got a whole
+shift period of input delay instead of half. ``sta`` was started in a scratch
+folder that held the copy in ``constraints/`` and links to ``scripts/`` and
+``build/``, since the script reads the SDC by that path.
+
+.. code-block:: text
+
+   set_input_delay  {*}$clk_outside -max 10000 $clk_scan_in
+
+.. code-block:: text
+
+   FAIL flat shift slow  setup WNS   -0.114 ns  TNS    -0.187 ns  hold WNS   -0.001 ns  TNS    -0.001 ns  (estimated from placement, ideal clocks)
+
+The setup side went from +4.314 ns to -0.114 ns. The two failing endpoints
+are the first flops of chains 17 (``u_config.u_sectors.gray[14]``, -113.9
+ps) and 16 (``g_levels[0].copy[10]``, -73.2 ps). The paths from the other
+17 scan inputs are unconstrained, as described above. The
+command was the one below, with the good and bad runs differing only in the
+folder that they were started from and in ``FLAT_REPORT``.
+
+.. code-block:: text
+
+   env FLAT_STEP=time KIT_DIR=build/kit/asap7 FLAT_MODE=shift FLAT_CORNER=slow FLAT_SOURCE=placed \
+       FLAT_REPORT=build/checks/flat/bad_scan_in_delay/shift_slow.rpt \
+       FLAT_ENGINE_NETLIST=build/checks/flat/placed/det_engine.v FLAT_TOP_NETLIST=build/checks/flat/placed/det_top.v \
+       FLAT_ENGINE_SPEF=build/checks/flat/placed/det_engine.spef FLAT_TOP_SPEF=build/checks/flat/placed/det_top.spef \
+       timeout 1800 sta -no_init -no_splash -exit -threads 1 build/flat_timing_c2b1fb3.tcl
+
+Four-state simulation
+=====================
+
+The bench took only the first segment of a case and at most 4,096 beats, so
+the workload case (8,192 beats) stopped at once and the multi-segment cases
+ran their first configuration only.
+
+.. code-block:: text
+
+   WARNING: scripts/xcheck.sv:298: $readmemh(tests/cases/workload/input.hex): Too many words in the file for the requested range [0:4095].
+   FAIL xcheck: cannot read the first segment of tests/cases/workload
+
+The bench now holds 16,384 beats, checks that the segments add up to the
+beat count of ``count.hex``, and applies each segment's taps and quarter
+length once every LLR beat of the segment before has left. With the script
+of commit ``3c3d953`` every case passed on the RTL of commit ``5959ccc``, as
+below. Each run is ``scripts/xcheck.sh
+build/checks/xcheck/<case> tests/cases/<case>``.
+
+==========  ========  =========  =======  ============
+Case        Segments  Sectors    Beats    Value checks
+==========  ========  =========  =======  ============
+quarters    2         10         896      169,674
+workload    1         16         8,192    932,434
+stalls      1         8          2,048    262,396
+gaps        1         10         1,280    178,645
+extremes    6         12         1,536    370,984
+apply       2         6          1,344    218,535
+resets      2         14         1,792    267,381
+boundary    1         4          1,536    206,557
+==========  ========  =========  =======  ============
+
+The quarters case took 17 seconds and the workload case 151 seconds, each
+with its compilation.
+
+For the bad input, ``occupancy_reset.diff`` removed the reset of the output
+FIFO's occupancy counter in a scratch copy of the RTL, the fault of the first
+round, and the ``apply`` case was run. The script now prints the first ten
+RTL assertion failures after reset and a count, so the output was 36 lines,
+where the first round's run printed 50,976 assertion lines.
+
+.. code-block:: text
+
+   xcheck: rst_n released at 9212 ps
+   FAIL xcheck: dut.u_config.detector_empty is x at 9.408 ns
+   FAIL xcheck: dut.u_output_stage.occupancy is xxxx at 9.408 ns
+   ...
+   FAIL xcheck: assertion rtl/det_input_stage.sv:243: failed at 388668 ps
+   ...
+   FAIL xcheck: 0 of 768 LLR beats after 60000 ns in segment 0
+   xcheck: 256 beats in, 0 LLR beats out, 5624503 value checks after reset
+   FAIL xcheck: 1171969 unknown values, 0 wrong LLR beats, 0 of 1344 LLR beats
+   FAIL xcheck: 50784 RTL assertion failures after reset, the first 10 above (log build/xcheck_apply/xcheck.log)
+
+The run ended with status 1 after 38 seconds.
+
+First round on E5 and T3
+========================
+
+The first round was run from the root of a scratch checkout at commit
+``b53b2ae`` on the placed databases of runs E5 (``det_engine``) and T3
+(``det_top``) and on the RTL. Its build folder held links to those databases,
+the engine's synthesized netlist and the kit copy of run T3. Each bad
+database was written by a short OpenROAD session (``read_db``, an odb edit,
+``write_db``) to ``build/bad/``. Each run used one thread, or two for the
+Verilator build of the scan bench. Its verdicts are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -98,10 +552,10 @@ The verdicts are listed below.
      - FAIL ``layers``
 
 Scan shift
-==========
+----------
 
 Good input
-----------
+~~~~~~~~~~
 
 The engine was run as ``make CHECKS_SOURCE=placed checks-scan-engine`` runs
 it, and the top after it with the engine's output folder as its block
@@ -136,7 +590,7 @@ The engine run took 3.5 minutes and the top run 5.3 minutes, almost all of
 it in the Verilator build.
 
 Bad inputs
-----------
+~~~~~~~~~~
 
 Every fault was placed on stage 490 of engine chain 1, counted from 0 at
 ``scan_in[1]``, which is the flop ``u_backward_bmu.total_stage3[0][84]``. Its SI pin is on net ``_03618_``
@@ -182,7 +636,7 @@ and 492 moved to ``_03376_``, ``_03618_`` and ``_03352_``). Their outcome is
 given under `Weaknesses`_.
 
 Four-state simulation
-=====================
+---------------------
 
 The good run is the one that ``make checks-xcheck`` makes, on the RTL that
 ``designs/det_top.json`` lists.
@@ -245,7 +699,7 @@ The same command was run in the scratch folder, and it ended with status 1
 after 37 seconds.
 
 Flat timing
-===========
+-----------
 
 The netlists and placement SPEFs of both levels were written by the
 estimate step, and the four timing runs followed, as ``make
@@ -301,7 +755,7 @@ the 76 ps cut. The command was the functional slow-corner command above,
 with ``FLAT_REPORT=build/checks/flat/short_period/func_slow.rpt``.
 
 Keep-out
-========
+--------
 
 The good run is the one that ``make CHECKS_SOURCE=placed checks-keepout``
 makes.
@@ -344,7 +798,7 @@ Both bad runs used the good command with ``KEEPOUT_DB`` set to
 ``build/bad/top_pin_in_keepout.odb`` or ``build/bad/top_wire_in_keepout.odb``.
 
 Floorplan
-=========
+---------
 
 The check reads the design, the kit, the macro list and the highest routing
 layer from the flow's settings, so each level was run with the settings of
@@ -410,49 +864,43 @@ or with ``FLOW_MAX_LAYER=M8``. Each printed every other rule as PASS.
 Weaknesses
 ==========
 
-None of the scripts passed a fault that it is meant to find, but the three
-points below stand.
+The three weaknesses of the first round and two found in the second stand as
+below.
 
-1. ``scripts/scan_shift.tcl`` raises an error in ``clock_port`` (line 158)
-   when a scan flop's clock pin reaches no input port through buffers,
-   inverters and clock gates, and its callers (lines 203 and 222) do not
-   catch it. With the CLK pin of stage 490 left open
-   (``build/bad/engine_clock_open.odb``) the netlist step ended with a Tcl
-   error, and the wrapper printed only its own FAIL line. The verdict is
-   right, but the cause stands only in ``netlist.log``.
-
-   .. code-block:: text
-
-      FAIL scan_shift: netlist step ended with status 1 (log build/checks/scan/clock_open/det_engine/netlist.log)
-
-   .. code-block:: text
-
-      Error: scan_shift.tcl, 247 no clock port behind u_backward_bmu.total_stage3\[0\]\[84\]$_DFF_P_/CLK
-
-2. The chain table that ``scan_shift.sv`` checks against is traced from the
-   database under test, so a consistent change of order is not seen. With
-   stages 490 and 491 swapped (``build/bad/engine_swapped.odb``) all four
-   chains passed with the same lengths and ``SCAN PASS det_engine: 4
-   chains``. The flow writes no record of the planned order (no scan DEF),
-   so there is nothing to compare with. This matters once test patterns are
-   generated from a description of the chains.
-
-3. ``scripts/xcheck.sh`` prints one FAIL line for every RTL assertion that
-   fails after reset (line 83), while the bench stops reporting unknown
-   values after 20. The one missing reset above gave 50,976 assertion lines
-   out of 51,008, which ``make checks-xcheck`` copies into its log.
+1. ``scripts/scan_shift.tcl`` raised a Tcl error on a scan flop with an open
+   clock pin. Commit ``b10c113`` makes it a listed fault. This was not run
+   again here.
+2. A consistent change of chain order passed the scan shift check. Commit
+   ``b10c113`` checks every traced chain against the STIL scan plan. This was
+   not run again here, but the chains rule of the floorplan check now fails
+   such a swap (section 2.3).
+3. ``scripts/xcheck.sh`` printed one line for every RTL assertion that
+   failed after reset. It now prints ten and a count (section 5).
+4. With ``scan_en`` held at 1 by case analysis, as both shift-mode SDCs hold
+   it, OpenSTA carries no clock through the ``ICGx*`` cells. Every flop
+   behind an architectural clock gate is unclocked in the shift mode, and
+   the paths into it are unconstrained. In the flat design that leaves 17 of
+   the 19 ``clk`` scan inputs unchecked (section 4). Whether the sign-off
+   command's own shift-mode timing leaves the same flops unclocked was not
+   checked.
+5. Because of point 4, the boundary report of ``scripts/flat_timing.tcl``
+   (commit ``0c4f207``) stops every shift-mode run on the placed
+   checkpoints with a FAIL line before the verdict.
 
 Not run
 =======
 
-The following were not run.
+The following were not run in the second round.
 
-* Every script on routed databases (``CHECKS_SOURCE=final``), since no
-  engine is routed. ``keepout.tcl`` in final mode and the wire rule on a
-  real route were therefore not seen.
-* A bad input for the top's scan run. The engine runs cover the chain trace
-  and the bench, and the top adds only the block chain table.
-* ``flat_timing.tcl`` on a bad input in the shift mode, and ``xcheck.sh``
-  with any case other than ``quarters``.
-* The ``withdrawn``, ``utilization``, ``pin_sides``, ``chains``, ``slvt`` and
-  ``engine_rows`` rules of ``check_floorplan.tcl`` on a bad input.
+* ``keepout.tcl`` and flat timing on the final databases. The top's final
+  database and sign-off netlists were not written (section 3).
+* The make targets ``det_engine-check``, ``det_engine-ci`` and
+  ``det_top-check``, which would write into the flow's build folder. Their
+  commands were run by hand on copies.
+* The utilization, pin side and SLVT rules on bad top databases, and the
+  chain rule on a broken top chain. The engine's bad inputs cover those code
+  paths, and the top adds only its own plan.
+* ``scripts/scan_shift.sh`` on the new databases.
+* Flat timing in the functional mode on a bad input. The functional mode at
+  the slow corner was run once on the good placed input with the script of
+  commit ``37bc820``, where it failed on setup by 96 ps with ideal clocks.
