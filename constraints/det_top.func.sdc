@@ -65,7 +65,7 @@ set_input_delay  {*}$clk_outside -min 0   [get_ports llr_ready]
 set_output_delay {*}$clk_outside -max 590 [get_ports {llr_valid llr_data[*]}]
 set_output_delay {*}$clk_outside -min 0   [get_ports {llr_valid llr_data[*]}]
 
-# Scan chains 0 to 16
+# Scan chains 0 to 18
 set clk_scan_in  [get_ports {scan_in[18:0]}]
 set clk_scan_out [get_ports {scan_out[18:0]}]
 set_input_delay  {*}$clk_outside -max 588 $clk_scan_in

@@ -323,7 +323,7 @@ Macro                          Use                             Count
 ``fakeram7_64x21``             reorder banks                   8
 =============================  ==============================  ======
 
-The new SRAM release withdraws ``fakeregfile_128x64``. The kit set-up
+The new SRAM release withdraws the 128x64 two-port register file. The kit set-up
 script (``kit_setup.sh``, run with ``FLOW_HOME`` set and the target folder as
 its argument) copies the platform without that shape's LEF, Liberty and
 Verilog, and stops if the copy differs from the platform in any other way or
