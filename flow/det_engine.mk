@@ -33,9 +33,11 @@ ENGINE_PIN_LAYER_V    := M5
 # Placement
 ENGINE_PLACE_DENSITY  := 0.70
 
-# Clock tree and repair after it, in ps
+# Clock tree and repair after it, in ps. Routing took 9 ps of the hold
+# margin in run E8 (+10.0 ps at global route, +1.1 ps at sign-off), and hold
+# inside the engine reads a few ps worse in flat timing than alone.
 ENGINE_SETUP_MARGIN   := 10
-ENGINE_HOLD_MARGIN    := 10
+ENGINE_HOLD_MARGIN    := 20
 
 # Routing. The fill cells are named in LVT, and the fill step takes each one
 # in all three flavors.
