@@ -103,6 +103,20 @@ if {$read eq "netlist"} {
     set summary [format "%s %s netlist: %d instances%s, every loaded driver annotated at both corners (%d drive nothing), setup %.1f ps at SS, hold %.1f ps at FF" \
         $design $mode $cells [expr {$engines ? " ($engines engines)" : ""}] $unannotated \
         [corner_slack slow max] [corner_slack fast min]]
+
+    # Scan plan against the netlist, once for both modes
+    if {$mode eq "func"} {
+        set channel [open $handoff/scan/$design.stil]
+        set plan [read $channel]
+        close $channel
+        set chains [regexp -all {ScanChain } $plan]
+        set names [lmap {line name} [regexp -all -inline {"([^"]+)" !} $plan] {set name}]
+        set missing [lmap name $names {if {[llength [get_cells -quiet $name]] == 1} continue; set name}]
+        if {!$chains || ![llength $names] || [llength $missing]} {
+            error "handoff: scan/$design.stil has $chains chains and [llength $names] cells, of which [llength $missing] are not in the netlist, first {[lrange $missing 0 4]}"
+        }
+        append summary [format ", scan plan of %d chains whose %d cells are all in it" $chains [llength $names]]
+    }
 }
 
 # -----------------------------------------------------------------------------
