@@ -813,9 +813,10 @@ The outline follows from the engine's outline (Ew by Eh) as
 
 with W rounded up to a multiple of 2.7 um and H to a multiple of 1.62 um, so
 that W/5 and H/3 fall on the 0.54 um placement grid. The engine's abstract
-gives Ew = 101.09 um and Eh = 98.28 um, and the die is then 159.30 um by
-443.88 um. The channels between engine rows are 10.25 um to 10.30 um wide and
-the east channel 11.23 um, under the 12 um allowed for a plain channel. The
+gives Ew = 105.84 um and Eh = 98.28 um, and the die is then 164.70 um by
+443.88 um (73,107 um2). The channels between engine rows are 10.25 um to
+10.30 um wide and the east channel 10.80 um, under the 12 um allowed for a
+plain channel. The
 keep-out starts at y = 295.92 um, which is in the upper half of ``u_engine2``
 (232.22 um to 330.50 um), so ``u_engine3`` and the upper half of
 ``u_engine2`` face it.
@@ -895,28 +896,27 @@ Engine implementation
 Outline
 -------
 
-The engine's core is sized from a synthesis of the complete engine RTL,
-which gave 33,861 cells with 3,403 flops. After every flop is swapped for
-its scan flop the cells take 4,690.9 um2, and at the planned 54% utilization
-they need 8,686.9 um2 beside the 819.3 um2 of the six macros. The height is
+The engine's core is sized from the frozen netlist (commit 21d4745), which
+synthesizes to 35,024 cells with 3,926 flops. After every flop is swapped for
+its scan flop the cells take 4,938.8 um2, and at the planned 54% utilization
+they need 9,145.9 um2 beside the 819.3 um2 of the six macros. The height is
 chosen to hold the two register files (56.5 um stacked) with room for the LLR
-pins beside them. The table below gives the outline.
+pins beside them, and the width is rounded to the 2.16 um pitch of the M5
+straps. The table below gives the outline.
 
 =============================  ======================================
 Quantity                       Value
 =============================  ======================================
-Core                           98.928 x 96.120 um (1,832 sites, 356 rows)
-Die                            101.088 x 98.280 um, core margin 1.08 um
-Standard cells after scan      4,690.9 um2
+Core                           103.680 x 96.120 um (1,920 sites, 356 rows)
+Die                            105.840 x 98.280 um = 10,402 um2, core margin 1.08 um
+Standard cells after scan      4,938.8 um2
 Macros                         819.3 um2
-Utilization outside macros     54.0%
+Utilization outside macros     54.0% at the floorplan stage
 Routing layers                 M1 to M6
 =============================  ======================================
 
-The outline is kept as derived from that first synthesis. The channel-only
-LLR sums of review finding R10 added 985 cells and 523 flops, so the engine
-synthesized to 34,846 cells with 3,926 flops in run E5 and was placed at
-56.8% utilization outside the macros.
+Buffering, the clock tree and hold repair take the utilization to about 58%
+by global routing (run F1).
 
 Macros and pins
 ---------------
@@ -954,10 +954,17 @@ which the top joins from above. The layers are given below.
 Layer    Width     Pitch     Use
 =======  ========  ========  ====================================================
 M1, M2   0.018 um  0.54 um   rails of the standard-cell rows
-M5       0.120 um  2.16 um   straps over the whole core, joined to the macros'
-                             M4 supply rails
-M6       0.288 um  4.32 um   straps and supply pins
+M5       0.120 um  2.16 um   straps over the standard cells
+M5       0.216 um  0.72 um   straps over the macros, joined to their M4 rails
+M6       0.288 um  2.16 um   straps and supply pins
 =======  ========  ========  ====================================================
+
+Each macro's M4 supply rails are 0.096 um tall, an even multiple of the
+0.024 um minimum width that rule M4.W.3 forbids in a shape of its own. Every
+via from a macro rail to an M5 strap is therefore one 0.216 x 0.024 um cut
+under an M4 landing 0.072 um tall, centred on the rail, so that the landing
+lies inside the rail and is legal where the rail is not drawn (the engine
+seen from the top). The top's reorder banks are joined the same way.
 
 Port budgets
 ------------

@@ -1,0 +1,212 @@
+================================
+Closure Runs E8, T6 and F1
+================================
+
+.. sectnum::
+
+Runs
+====
+
+Run E8 took the engine from its new outline to sign-off (commits 3865a0e
+for the flow and fbb18bd for the sign-off run). Run T6 took the top through
+detailed routing on the E8 engine (commit c6238f8), and its ECO stage was
+tried on that routed database by hand. Run F1 is ``make signoff
+SIGNOFF_ARGS=--record`` in a fresh clone with an empty build folder, in one
+invocation, at commit 68e3aec. Each class of miss that run T5 left is taken
+in turn below, with its cause, its fix and its figures before and after.
+
+Engine outline at 54%
+=====================
+
+The engine's outline had been kept from the first synthesis, so the frozen
+netlist filled 56.8% of the core less the macros at the floorplan stage. The
+core is now derived again from the frozen netlist's 4,938.8 um2 of cells
+after scan. The floorplan stage printed the lines below in run E8.
+
+.. code-block:: text
+
+   [INFO FLW-0020] outline: cells after scan 4938.8 um2, macros 819.3 um2, core needed 9965.1 um2
+   [INFO FLW-0021] outline: core 103.68 x 96.12 um = 9965.7 um2, standard-cell utilization 54.0%
+
+The width is rounded to the M5 strap pitch. The floorplan check now holds
+this floorplan-stage figure to 54 +/- 1% (``runs/checks.rst``). The outlines
+of both levels are compared below.
+
+============================  ======================  ======================
+Figure                        Before (E7, T5)         After (E8, T6)
+============================  ======================  ======================
+Engine core                   98.93 x 96.12 um        103.68 x 96.12 um
+Engine die                    9,934.9 um2             10,402.0 um2 (goal 10,500)
+Floorplan-stage utilization   56.8%                   54.0%
+Top die                       159.3 x 443.9 um        164.7 x 443.9 um
+Top die area                  70,710 um2              73,107 um2 (goal 74,500)
+Channels between engines      10.25 to 10.30 um       10.25 to 10.30 um
+East channel                  10.8 um                 10.8 um
+============================  ======================  ======================
+
+M4.W.3 at the sample banks
+==========================
+
+Cause
+-----
+
+pdngen joins each SRAM's M4 supply rail to the M5 straps of the macro grid
+with a via whose M4 landing is the crossing of rail and strap. The rails of
+both SRAM shapes are 0.096 um tall, so every landing was 0.096 um, and 0.048
+um where a rail is clipped next to the bank above (20 vias on each of the
+top rails of banks 0, 1 and 2). Rule M4.W.3 allows only odd multiples of the
+0.024 um minimum. The engine's own drc draws a black box's LEF pins, so the
+landings merged with the rails there and showed nothing. The top's drc takes
+the engine's GDS, in which the SRAMs are empty, so the landings stood alone
+and run T5 found 3,633 markers. The power grid of run E8 held 1,832 vias of
+the 0.096 um kind and 60 of the 0.048 um kind.
+
+Attempts
+--------
+
+The first fix (commit 3865a0e) widened each landing to 0.12 um with an M4
+shape of its net. The kit's M4 rules on a stream of the engine's power grid
+went from 4 M4.W.3 items (both edges of both via kinds) to none. Run E8's
+sign-off then failed its drc on 16 markers of M4.AUX.3 ("M4 may not bend") at
+the foot of bank 0, its only failing check (27 passed). The widened landing
+stood 12 nm outside the rail that the engine's drc draws in, so the merged
+shape was a comb.
+
+The second fix (commit f80aaf6) replaces every even-height macro via with one
+0.216 x 0.024 um cut under a 0.072 um landing centred on its rail, inside the
+rail and legal alone: 1,892 vias in the engine and 1,744 at the top. On the
+engine's power grid the kit's M4, M5 and V4 rules found no marker of those
+rules, both as streamed and with the 138 SRAM rails drawn in as the engine's
+drc draws them.
+
+Why no other landing meets the rule
+-----------------------------------
+
+Every other M4 shape of either level is a minimum width tall: the landings of
+the core grid's stacked vias (0.104 and 0.092 um wide, 0.024 um tall), the
+router's M4 wires and the engine's M4 pins. The only M4 shapes of another
+height were the macro landings, and ``fit_via_landings`` stops the flow if it
+meets a landing that is no multiple of the minimum. The own rule
+``signoff/rules/m4_parity.drc``, which ``[decks] own`` runs over the whole
+die at both levels, flags any M4 edge of an even multiple up to 0.48 um. It
+gave 4 items on the first power grid and none after either fix.
+
+Coverage by the top's windows
+-----------------------------
+
+The windows of run F1's top drc that cover each engine's sample banks are
+listed in section 10, with the result of the whole-die rule.
+
+Slew on engine outputs
+======================
+
+Cause
+-----
+
+repair_design judges a net by its estimated slew alone, and no wire length
+limit was set. After global placement the estimate put the engine outputs of
+``u_engine3`` that run 143 to 153 um to the east column at 232 to 255 ps,
+under the 320 ps limit, so they stayed unbuffered. In run T5 extraction put
+one of them, ``out_position[18]`` (``u_engine3/out_position[0]``), at 375 ps
+at SS, and the engine's port budget assumed a load of 5 fF.
+
+Fix
+---
+
+Placement now puts a BUFx4 one micron outside every engine output pin that
+reaches the top's cells (136 outputs), so each engine output drives one input
+within its 5 fF budget. Every repair of the top also splits nets longer than
+120 um (``TOP_MAX_WIRE``). The worst five engine-output nets at the top are
+listed below, by slew at their loads: before, as the old repair left them on
+run T6's placement (placer estimate); after, on the run F1 database with
+extracted parasitics at SS.
+
+.. code-block:: text
+
+   before (old repair, T6 placement, estimate)
+   u_engine3/out_position[3]  out_position[21]  255.3 ps  152.7 um
+   u_engine3/out_position[4]  out_position[22]  254.6 ps  152.3 um
+   u_engine3/out_position[5]  out_position[23]  233.5 ps  143.3 um
+   u_engine3/out_position[2]  out_position[20]  232.5 ps  142.9 um
+   u_engine3/out_position[1]  out_position[19]  232.4 ps  142.9 um
+
+On placed engine views the same nets read 305 ps with the pin buffers alone,
+and 138 ps once nets over 120 um were split (27 long nets, 31 repeaters). The
+figures after routing are in section 10.
+
+Clock offset across the boundary
+================================
+
+The top's tree already gives the engines their internal insertion delay. Each
+engine branch is balanced as the latency at the engine's clock pin plus the
+midpoint of the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
+the engine's Liberty view, so the engine's port registers and the top's
+registers see the same edge. The branch report of run T6 at SS is below.
+
+.. code-block:: text
+
+   slow   clk    det_engine pins (with 216.7 ps inside)   4    471.7    490.5    482.0
+   slow   clk    registers, all                        2124    474.3    509.9    485.8
+   fast   clk    det_engine pins (with 132.8 ps inside)   4    285.0    299.1    292.0
+   fast   clk    registers, all                        2124    253.9    321.4    290.2
+
+The row of engine pins adds the engine's own insertion delay, which the T5
+record stated in its heading but not in the row, so the 412 ps read there is
+the engines' register arrival, not their pin. The skew between the port
+registers on either side of the boundary, measured by flat timing on the
+sign-off netlists, is in ``runs/boundary.rst``.
+
+Scan chain balance
+==================
+
+The top's single ``clk`` chain held 2,124 flops, against the engines' 981 and
+982. ``TOP_CHAINS`` is now 4 (commit 730a16f): chains 16 to 18 take the
+``clk`` flops and chain 19 the ``hclk`` flops. Run T6 stitched them as
+below, so the longest chain of the block is an engine's.
+
+.. code-block:: text
+
+   scan_in[16]    scan_out[16]      708
+   scan_in[17]    scan_out[17]      708
+   scan_in[18]    scan_out[18]      708
+   scan_in[19]    scan_out[19]      136
+
+Scan order record
+=================
+
+Stitching writes the planned order of each level as a STIL ScanStructures
+block (``reports/scan_plan.stil``), and the scan check holds the routed
+database to it (``runs/scan.rst``).
+
+ECO stage
+=========
+
+``flow/det_top/eco.tcl`` runs between detailed routing and the final stage.
+It extracts the routed wires, repairs slew, capacitance, setup and hold,
+legalizes the new and resized cells with every other cell locked, routes the
+nets on changed cells again globally and then routes in detail.
+
+The first trial, on run T6's routed top, found the misses below and repaired
+them with 6 buffers (3 slew violations at the 15% margin and one long wire)
+and 20 hold buffers.
+
+.. code-block:: text
+
+   [INFO FLW-0090] eco: misses before repair: slew 0 cap 0 setup 37.8 hold -1.0
+
+The first version crashed in ``endpoint_violation_count`` after a change of
+case analysis, and reads worst slacks now. With the locked legalization no
+unchanged cell moved, and 14,368 of the 14,388 signal nets kept their guides
+(the other 20 have no wire). The detailed router, given the routed wires of
+the untouched nets, still rose from no violation to 175,755 at 30% of its
+first pass, as the T5 attempt had reached 162,550. So the cause is neither
+lost guides nor moved cells, and the router's handling of the kept wires was
+not found. The stage now clears every signal wire after the incremental
+global route and routes all nets inside their guides, as detailed routing
+does, which costs the time of a full detailed route. The outcome of that
+version on T6 and in run F1 is in section 10.
+
+Final runs
+==========
+
+Run F1 is recorded here once it ends.
