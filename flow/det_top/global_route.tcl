@@ -35,7 +35,7 @@ estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin [flow_setting TOP_SETUP_MARGIN] -repair_tns 100
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin [flow_setting TOP_HOLD_MARGIN] -setup_margin 0 \
+repair_timing -hold -hold_margin [flow_setting TOP_HOLD_MARGIN] -setup_margin [flow_setting TOP_SETUP_MARGIN] \
     -max_buffer_percent 40
 
 # Hold buffers load the scan-enable tree again, whose SE pins then read just
