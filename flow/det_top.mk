@@ -47,7 +47,10 @@ TOP_BRANCH_BUFFER  := BUFx16f_ASAP7_75t_L
 TOP_GROUP_SPAN     := 80
 TOP_CLOCK_WIRE     := 60
 TOP_BALANCE_STEP   := 12
-TOP_HOLD_MARGIN    := 25
+# Routing took 26 ps of hold from a path repaired to 25 ps at global route
+# (run T6), and a hold buffer that an ECO round put on llr_ready cost that
+# port's path its setup, so hold repair keeps the setup margin.
+TOP_HOLD_MARGIN    := 40
 # Extraction read slews up to 12% above the global-route estimate (run T4)
 TOP_SLEW_MARGIN    := 15
 
