@@ -9,11 +9,15 @@ Runs
 
 Run E8 took the engine from its new outline to sign-off (commits 3865a0e
 for the flow and fbb18bd for the sign-off run). Run T6 took the top through
-detailed routing on the E8 engine (commit c6238f8), and its ECO stage was
-tried on that routed database by hand. Run F1 is ``make signoff
-SIGNOFF_ARGS=--record`` in a fresh clone with an empty build folder, in one
-invocation, at commit 68e3aec. Each class of miss that run T5 left is taken
-in turn below, with its cause, its fix and its figures before and after.
+detailed routing on the E8 engine (commit c6238f8), and its ECO stage and a
+sign-off run were tried on that routed database by hand. Run F1 is ``make
+signoff SIGNOFF_ARGS=--record`` in a fresh clone with an empty build folder,
+in one invocation. It started at commit 68e3aec, and while the engine was in
+detailed routing its checkout was fast-forwarded to commit 33839de, which
+changes the top's flow and no input of any engine stage (the stages are
+judged by the content of their inputs). Each class of miss that run T5 left
+is taken in turn below, with its cause, its fix and its figures before and
+after.
 
 Engine outline at 54%
 =====================
@@ -182,9 +186,11 @@ ECO stage
 =========
 
 ``flow/det_top/eco.tcl`` runs between detailed routing and the final stage.
-It extracts the routed wires, repairs slew, capacitance, setup and hold,
-legalizes the new and resized cells with every other cell locked, routes the
-nets on changed cells again globally and then routes in detail.
+It extracts the routed wires and reads the misses: slew and capacitance
+violations, and the worst setup (``scan_en`` held low) and hold slack. A
+database without misses passes through unchanged. Otherwise the stage
+repairs slew, capacitance, setup and hold, legalizes the new and resized
+cells with every other cell locked, and routes again.
 
 The first trial, on run T6's routed top, found the misses below and repaired
 them with 6 buffers (3 slew violations at the 15% margin and one long wire)
@@ -200,11 +206,30 @@ unchanged cell moved, and 14,368 of the 14,388 signal nets kept their guides
 (the other 20 have no wire). The detailed router, given the routed wires of
 the untouched nets, still rose from no violation to 175,755 at 30% of its
 first pass, as the T5 attempt had reached 162,550. So the cause is neither
-lost guides nor moved cells, and the router's handling of the kept wires was
-not found. The stage now clears every signal wire after the incremental
-global route and routes all nets inside their guides, as detailed routing
-does, which costs the time of a full detailed route. The outcome of that
-version on T6 and in run F1 is in section 10.
+lost guides nor moved cells. The second version cleared every signal wire
+after the incremental global route and routed all nets inside their guides.
+It ended after 2,457 s with no router violation and the flow's figures
+below.
+
+.. code-block:: text
+
+   [INFO FLW-0091] eco: misses after the round: slew 0 cap 0 setup 23.3 hold 4.4, 0 routing violations
+
+A sign-off run on that database (final stage and GDS made by hand, engine of
+run E8) then failed three checks that the normal flow passes. Setup missed
+by 0.6 ps on ``llr_ready`` to ``u_output_stage.data[3]``, through a hold
+buffer that the round had put on the port's net. The routing check found
+9,685 Min_Area markers on M2, 719 on M3 and 1,026 of corner spacing on M2 to
+M5, which the router had not reported, and lvs found one M2 wire of the
+database missing from the GDS. The cause of the routing markers was not
+found in this session.
+
+So the stage passes a clean database unchanged (commit 41c6150), every hold
+repair of the top keeps the 10 ps setup margin, and the top's hold margin is
+40 ps instead of 25 (commit 33839de), because routing took 26 ps of hold from
+a path repaired to 25 ps at global route in T6. The repair path of the stage
+stays in the flow for a database with misses, with the routing markers
+above as a known weakness.
 
 Final runs
 ==========
