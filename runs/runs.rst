@@ -160,6 +160,26 @@ on the SRAM views are estimates, since those views are typical only.
      - 0 router, 3,633 DRC (M4.W.3, in the engines)
      - 13,726 cells placed, 61.1% utilization with macros, IR drop 1.90%
      - bef714c
+   * - E8
+     - det_engine
+     - routed, GDS, whole sign-off run on the 54% outline
+     - +21.2
+     - 0
+     - +1.1
+     - 0
+     - 0 router, 16 DRC (M4.AUX.3, macro via landings)
+     - 36,556 cells placed, 54.0% at the floorplan, IR drop 0.26%
+     - 3865a0e
+   * - T6
+     - det_top
+     - routed on the E8 engine; ECO round and sign-off run by hand
+     - +37.8 (flow)
+     - 0
+     - -1.0 (flow)
+     - 0
+     - 0 router; after the ECO round 11,430 routing-check markers
+     - 14,034 cells at global route, die 164.7 x 443.9 um
+     - c6238f8
 
 Records
 =======
@@ -175,6 +195,12 @@ Record                          Runs
 ``top_placement.rst``           T1
 ``top_route.rst``               T2, T3, T4 and T5
 ``checks.rst``                  own check scripts on planted faults
+``closure.rst``                 E8, T6 and F1, class by class
+``scan.rst``                    scan chains against the stitching plan
+``boundary.rst``                clock skew across the engine boundary
+``mutants.rst``                 the verdict on engine mutant 98
+``latency.rst``                 workload latency on RTL and netlists
+``ci.rst``                      CI time
 ==============================  ===============================================
 
 Pictures
