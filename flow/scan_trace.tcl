@@ -4,15 +4,18 @@
 # =============================================================================
 
 # The next scan flop reached from a net, through buffers and inverters that
-# repair may have put on the chain, or the output port that ends it.
+# repair may have put on the chain, or else the output port that ends it. A
+# flop's output can feed a port buffer as well as the next scan input behind
+# a hold buffer, so the whole buffer tree is searched before a port counts.
 proc chain_next {net} {
     set queue [list $net]
+    set port  ""
     while {[llength $queue]} {
         set net   [lindex $queue 0]
         set queue [lrange $queue 1 end]
         foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "OUTPUT"} {
-                return [list port [$bterm getName]]
+            if {[$bterm getIoType] eq "OUTPUT" && $port eq ""} {
+                set port [$bterm getName]
             }
         }
         foreach iterm [$net getITerms] {
@@ -26,6 +29,9 @@ proc chain_next {net} {
                 lappend queue [[$inst findITerm Y] getNet]
             }
         }
+    }
+    if {$port ne ""} {
+        return [list port $port]
     }
     return {}
 }
