@@ -232,6 +232,9 @@ foreach value [list $setup_wns $setup_tns $hold_wns $hold_tns] {
 # the registers on both sides of every engine port show whether that holds.
 # The registers are found by structure (every arc traced), so that both modes
 # see the same ones, and slack is taken only from paths that start at them.
+# With scan_en held at 1, OpenSTA carries no rising clk through the ICG cells,
+# so in the shift mode the registers behind clock gates have no arrival and
+# the report fails.
 
 # Whether a pin is the clock pin of a flop or memory
 proc launches {pin} {
