@@ -8,6 +8,13 @@ import sys
 
 import pya
 
+
+# KLayout ends a script that calls sys.exit with a message with status 0,
+# so a failure prints its message and exits with status 1.
+def stop(message):
+    sys.stderr.write(message + "\n")
+    sys.exit(1)
+
 gds = os.environ["STREAM_GDS"]
 picture = os.environ["PICTURE"]
 layer_properties = os.environ["PICTURE_LAYERS"]
@@ -28,7 +35,7 @@ view.zoom_fit()
 
 box = view.active_cellview().cell.dbbox()
 if box.height() <= 0:
-    sys.exit("picture: %s has an empty top cell" % gds)
+    stop("picture: %s has an empty top cell" % gds)
 width = int(round(height * box.width() / box.height()))
 
 partial = picture + ".partial.png"
@@ -37,5 +44,5 @@ os.replace(partial, picture)
 
 size = os.path.getsize(picture)
 if size > 300000:
-    sys.exit("picture: %s is %d bytes, over 300 kB" % (picture, size))
+    stop("picture: %s is %d bytes, over 300 kB" % (picture, size))
 print("picture: %s, %d x %d pixels, %d bytes" % (picture, width, height, size))

@@ -10,6 +10,13 @@ import tempfile
 
 import pya
 
+
+# KLayout ends a script that calls sys.exit with a message with status 0,
+# so a failure prints its message and exits with status 1.
+def stop(message):
+    sys.stderr.write(message + "\n")
+    sys.exit(1)
+
 kit = os.path.abspath(os.environ["KIT_DIR"])
 design = os.environ["STREAM_DESIGN"]
 def_path = os.environ["STREAM_DEF"]
@@ -33,7 +40,7 @@ lefs += [os.path.join(kit, "lef", "%s.lef" % macro) for macro in macros]
 lefs += [os.path.abspath(path) for path in extra_lefs]
 for path in lefs:
     if not os.path.isfile(path):
-        sys.exit("stream: missing %s" % path)
+        stop("stream: missing %s" % path)
 options.lefdef_config.lef_files = lefs
 options.lefdef_config.read_lef_with_def = False
 
@@ -41,7 +48,7 @@ layout = pya.Layout()
 layout.read(def_path, options)
 top = layout.cell(design)
 if top is None:
-    sys.exit("stream: the DEF has no cell %s" % design)
+    stop("stream: the DEF has no cell %s" % design)
 
 # Cells keep only their name from the LEF. Vias that the DEF made stay.
 for cell in layout.each_cell():
@@ -68,15 +75,15 @@ overwrite.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
 
 for path in blocks:
     if not os.path.isfile(path):
-        sys.exit("stream: missing %s" % path)
+        stop("stream: missing %s" % path)
     block = pya.Layout()
     block.read(path)
     names = [cell.name for cell in block.top_cells()]
     if len(names) != 1:
-        sys.exit("stream: %s has top cells %s, expected one" % (path, names))
+        stop("stream: %s has top cells %s, expected one" % (path, names))
     name = names[0]
     if layout.cell(name) is None:
-        sys.exit("stream: %s holds %s, which the DEF does not place" % (path, name))
+        stop("stream: %s holds %s, which the DEF does not place" % (path, name))
     for cell in block.each_cell():
         if cell.name != name and cell.name not in library_cells and cell.name not in srams:
             cell.name = "%s_%s" % (name, cell.name)
@@ -117,7 +124,7 @@ for cell in result.each_cell():
         print("stream: ERROR orphan cell %s" % cell.name)
         errors += 1
 if errors:
-    sys.exit("stream: %d errors, no GDS written" % errors)
+    stop("stream: %d errors, no GDS written" % errors)
 
 partial = output + ".partial"
 save = pya.SaveLayoutOptions()
