@@ -234,4 +234,69 @@ above as a known weakness.
 Final runs
 ==========
 
-Run F1 is recorded here once it ends.
+Run F1 ran ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of
+commit 68e3aec with an empty build folder, from 14:24 UTC. Its first
+invocation stopped after 77 minutes in the engine's final stage:
+
+.. code-block:: text
+
+   Error: finish.tcl, 83 scan: the chain from scan_in[1] ends on out_window
+
+With hold now repaired to 20 ps, the register of ``out_window`` drove its port
+buffer and, behind a hold buffer, the next scan input, and the chain trace
+took the port that it met first. Commit 4405468 makes the trace search the
+whole buffer tree for a scan input before a port counts. The same checkout,
+fast-forwarded to that commit and then to 03060a0 (the empty pending list),
+was continued by a second invocation from 15:44, which kept every stage
+before the engine's final one by its stamps. F1 is therefore two
+invocations on one build, not the single clean invocation that closure
+asks for.
+
+The engine's stages in F1 are summarized below (flow figures, worst of both
+corners from the tree on, in ps).
+
+.. code-block:: text
+
+   stage              cells   util   setup   hold
+   4_placed           34640   54.1   +62.6
+   5_2_cts_repair     38241   58.0   +21.3   +18.3
+   6_1_global_route   38263   58.0   +10.2   +20.0
+   6_final            76813          +17.7   +14.7   (fill included)
+
+``signoff run signoff/det_engine.toml --record`` ended as below.
+
+.. code-block:: text
+
+   SIGNOFF PASS det_engine: 27 passed; not applicable: lock, frozen, antenna,
+   rebuilt, levels, faults, record
+
+The lock check is not applicable in a clone outside the project's folder,
+which has no lock folder beside it. The figures are setup +17.7 ps at SS,
+hold +14.7 ps at FF, IR drop 0.31%, power 56.5 mW, clock latency 237 ps
+with 28 ps of skew, drc clean on 36 of 110 windows with the whole-die M4 rule
+clean, coverage 100% and 100%, mutants 100% and 85%. The engine's chains
+hold 981, 982, 981 and 982 flops, all 3,926 scan flops.
+
+The top's stages followed. Detailed routing ended clean after 2,518 s, and
+the ECO stage found no miss and passed the database unchanged:
+
+.. code-block:: text
+
+   [INFO FLW-0090] eco: misses before repair: slew 0 cap 0 setup 42.1 hold 12.4
+   [INFO FLW-0092] eco: no misses, the routed database passes unchanged
+
+The latency report of the final stage is below (rising edge, ps; the engine
+rows add the engine's own insertion delay of 216.7 ps at SS and 133.0 ps at
+FF).
+
+.. code-block:: text
+
+   corner clock  group                          pins      min      max     mean     skew
+   slow   clk    det_engine pins                   4    461.8    486.3    471.8     24.5
+   slow   clk    fakeram7_64x21 pins               8    438.3    461.6    452.4     23.3
+   slow   clk    registers, all                 2124    444.5    498.2    472.7     53.7
+   slow   hclk   registers, all                  136     95.5    105.8    100.8     10.3
+   fast   clk    det_engine pins                   4    278.0    294.4    286.5     16.4
+   fast   clk    registers, all                 2124    254.0    308.3    282.3     54.2
+
+The top's own chains hold 708, 708, 708 and 136 flops.
