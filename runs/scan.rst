@@ -89,12 +89,14 @@ folder and plan follow at the top.
 Good inputs
 ===========
 
-The databases were those of the rebuild at commit ``3865a0e``, copied with
-their plans into a scratch folder whose ``scripts/`` held the scripts of
-commit ``552ac06``. ``KIT_DIR`` named the kit copy of that rebuild. Every run
-used two threads, and the runs were made one after the other. The routed
-engine and the placed top were run as shown below, the top with the routed
-engine's output folder.
+The databases were those of runs E8 (engine), T6 (placed top) and F1
+(routed engine and top), copied with their plans into a scratch folder whose
+``scripts/`` held the scripts of commit ``552ac06``. The plans of F1 are
+identical to those of E8 and T6. ``KIT_DIR`` named the kit copy of the
+build. Every run used two threads, and the runs were made one after the
+other. The routed engine of E8 and the placed top were run as shown below,
+the top with the routed engine's output folder. The routed top of F1 was
+run in the same way with the routed engine of F1.
 
 .. code-block:: text
 
@@ -108,17 +110,20 @@ Every database passed, as the table below shows. The repair cells are the
 buffers and inverters on the chains at the database's own level, summed over
 its chains.
 
-=================================  ======  ============  =========  ========
-Database                           Chains  Repair cells  Verdict    Run time
-=================================  ======  ============  =========  ========
-Engine, ``4_1_global_place.odb``   4       148           SCAN PASS  193 s
-Engine, ``4_placed.odb``           4       156           SCAN PASS  189 s
-Engine, ``5_2_cts_repair.odb``     4       447           SCAN PASS  190 s
-Engine, ``6_final.odb``            4       453           SCAN PASS  199 s
-Top, ``4_placed.odb``              20      80            SCAN PASS  298 s
-=================================  ======  ============  =========  ========
+======  ======================================  ======  ============  =========  ========
+Run     Database                                Chains  Repair cells  Verdict    Run time
+======  ======================================  ======  ============  =========  ========
+E8      Engine, ``4_1_global_place.odb``        4       148           SCAN PASS  193 s
+E8      Engine, ``4_placed.odb``                4       156           SCAN PASS  189 s
+E8      Engine, ``5_2_cts_repair.odb``          4       447           SCAN PASS  190 s
+E8      Engine, ``6_final.odb``                 4       453           SCAN PASS  199 s
+T6      Top, ``4_placed.odb``                   20      80            SCAN PASS  298 s
+F1      Engine, ``6_final.odb``                 4       1,964         SCAN PASS  240 s
+F1      Top, ``6_final.odb``                    20      5,377         SCAN PASS  355 s
+======  ======================================  ======  ============  =========  ========
 
-The routed engine printed these lines, of which one bench line is shown.
+The routed engine of E8 printed these lines, of which one bench line is
+shown.
 
 .. code-block:: text
 
@@ -131,13 +136,15 @@ The routed engine printed these lines, of which one bench line is shown.
    SCAN PASS det_engine: 4 chains in planned order
 
 At the top a chain through an engine counts only the top's own repair cells
-(three on each), since the engine's are counted in the engine's run.
+(three or four on each), since the engine's are counted in the engine's run.
+Hold repair in F1 put more than two buffers on every link of the top's own
+chains, as the routed top's lines show.
 
 .. code-block:: text
 
    PASS trace chain scan_in[15]  to scan_out[15]  on clk   982 cells in planned order, true, 3 buffers and inverters
-   PASS trace chain scan_in[16]  to scan_out[16]  on clk   708 cells in planned order, true, 5 buffers and inverters
-   PASS trace chain scan_in[19]  to scan_out[19]  on hclk  136 cells in planned order, true, 0 buffers and inverters
+   PASS trace chain scan_in[16]  to scan_out[16]  on clk   708 cells in planned order, true, 1738 buffers and inverters
+   PASS trace chain scan_in[19]  to scan_out[19]  on hclk  136 cells in planned order, true, 269 buffers and inverters
    SHIFT PASS det_top: 20 chains
    SCAN PASS det_top: 20 chains in planned order
 
@@ -147,11 +154,11 @@ Bad inputs
 Swapped flops
 -------------
 
-Stages 490 and 491 of engine chain 1, counted from 0 at ``scan_in[1]``, were
-swapped in a copy of the routed engine. The SI pins of stages 490, 491 and
-492 were rewired in one OpenROAD session (``read_db``, ``dbITerm``
-disconnect and connect, ``write_db``), so the chain stays a valid chain of
-the same length and polarity in another order.
+Stages 490 and 491 of engine chain 1, counted from 0 at ``scan_in[1]``,
+were swapped in a copy of the routed engine of E8. The SI pins of stages
+490, 491 and 492 were rewired in one OpenROAD session (``read_db``,
+``dbITerm`` disconnect and connect, ``write_db``), so the chain stays a
+valid chain of the same length and polarity in another order.
 
 .. code-block:: text
 
@@ -173,20 +180,22 @@ det_engine: 4 chains``. The new one fails it in both steps.
 
 The same swap in the placed engine gave the same lines. At the top, stages
 300 and 301 of chain 16 (``g_levels[1].copy[35]`` and ``copy[39]``) were
-swapped in the same way in a copy of the placed top.
+swapped in the same way, once in the placed top of T6 and once in the routed
+top of F1, where the SI pins of those stages are fed through hold buffers.
+Both failed with the lines below (F1 shown).
 
 .. code-block:: text
 
    FAIL scan_shift: chain scan_in[16] cell 300 is g_levels\[1\].copy\[39\]$_DFF_P_, planned g_levels\[1\].copy\[35\]$_DFF_P_
    FAIL chain 16 cell 300 g_levels\[1\].copy\[35\]$_DFF_P_ holds the bits planned for cell 301 g_levels\[1\].copy\[39\]$_DFF_P_, inverted
-   FAIL scan_shift: det_top does not match the plan build/db/top_plan.stil
+   FAIL scan_shift: det_top does not match the plan build/db2/top_plan.stil
 
 Renamed plan cell
 -----------------
 
 In a copy of the engine's plan, cell 490 of chain 1 was renamed from
 ``nearest_stage3\[3\]\[1\]`` to ``nearest_stage3\[3\]\[8\]``, a bit that
-does not exist. The routed engine then failed before the bench.
+does not exist. The routed engine of E8 then failed before the bench.
 
 .. code-block:: text
 
@@ -207,9 +216,9 @@ Other faults
 ------------
 
 Each fault below was planted once, and each failed. The open clock and the
-moved enable were planted in the engine at global placement, the inverter
-in the placed engine, the two plan faults were run against the placed
-engine, and the crossed pins were planted in the placed top.
+moved enable were planted in the engine of E8 at global placement, the
+inverter in its placed engine, the two plan faults were run against its
+placed engine, and the crossed pins were planted in the placed top of T6.
 
 .. list-table::
    :header-rows: 1
@@ -255,10 +264,10 @@ same inputs are listed below.
 ==========================================  =====================  ===========================
 Input                                       Commit ``5959ccc``     Commit ``552ac06``
 ==========================================  =====================  ===========================
-Routed engine                               SCAN PASS, 4 chains    SCAN PASS, trace and bench
-Routed engine, stages 490 and 491 swapped   SCAN PASS, 4 chains    FAIL, trace and bench
-Engine, CLK of stage 490 open               FAIL, Tcl error        FAIL, listed line and bench
-Routed engine, plan cell renamed            no plan read           FAIL, before the bench
+E8 routed                                   SCAN PASS, 4 chains    SCAN PASS, trace and bench
+E8 routed, stages 490 and 491 swapped       SCAN PASS, 4 chains    FAIL, trace and bench
+E8 global placement, CLK of stage 490 open  FAIL, Tcl error        FAIL, listed line and bench
+E8 routed, plan cell renamed                no plan read           FAIL, before the bench
 ==========================================  =====================  ===========================
 
 Not run
@@ -266,8 +275,6 @@ Not run
 
 The following were not run.
 
-* The routed top, whose database was not written before the rebuild was
-  started again.
 * The make targets ``checks-scan-engine`` and ``checks-scan-top``, whose
   rules still call the script without a plan. Every run above was started by
   hand in the scratch folder.
