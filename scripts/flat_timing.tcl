@@ -178,6 +178,24 @@ set ::clock_tree_built [expr {$source eq "final"}]
 if {[catch {
     read_sdc $sdc
 
+    # OpenSTA passes no rising edge through an ICG whose SE is held at 1, so
+    # in the shift mode every register behind a clock gate would go
+    # unclocked. scan_en is held at 1 on the scan flops' SE pins instead of
+    # the port, and reaches the clock gates as a timed input.
+    if {$mode eq "shift"} {
+        unset_case_analysis [get_ports scan_en]
+        set scan_enables {}
+        foreach pin [get_pins -hierarchical */SE] {
+            if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                lappend scan_enables $pin
+            }
+        }
+        if {![llength $scan_enables]} {
+            error "no scan flop SE pin found"
+        }
+        set_case_analysis 1 $scan_enables
+    }
+
     # The engine's own constraints give its SRAMs twice the derate, since they
     # have a typical view only. The top's SDC does not name them.
     set engine_macros [get_lib_cells {*/fakeram7_64x28 */fakeregfile_64x64}]
@@ -232,9 +250,6 @@ foreach value [list $setup_wns $setup_tns $hold_wns $hold_tns] {
 # the registers on both sides of every engine port show whether that holds.
 # The registers are found by structure (every arc traced), so that both modes
 # see the same ones, and slack is taken only from paths that start at them.
-# With scan_en held at 1, OpenSTA carries no rising clk through the ICG cells,
-# so in the shift mode the registers behind clock gates have no arrival and
-# the report fails.
 
 # Whether a pin is the clock pin of a flop or memory
 proc launches {pin} {
