@@ -99,7 +99,7 @@ Coverage by the top's windows
 -----------------------------
 
 The windows of run F1's top drc that cover each engine's sample banks are
-listed in section 10, with the result of the whole-die rule.
+listed in section 9, with the result of the whole-die rule.
 
 Slew on engine outputs
 ======================
@@ -136,7 +136,7 @@ extracted parasitics at SS.
 
 On placed engine views the same nets read 305 ps with the pin buffers alone,
 and 138 ps once nets over 120 um were split (27 long nets, 31 repeaters). The
-figures after routing are in section 10.
+figures after routing are in section 9.
 
 Clock offset across the boundary
 ================================
@@ -216,20 +216,30 @@ below.
    [INFO FLW-0091] eco: misses after the round: slew 0 cap 0 setup 23.3 hold 4.4, 0 routing violations
 
 A sign-off run on that database (final stage and GDS made by hand, engine of
-run E8) then failed three checks that the normal flow passes. Setup missed
-by 0.6 ps on ``llr_ready`` to ``u_output_stage.data[3]``, through a hold
-buffer that the round had put on the port's net. The routing check found
-9,685 Min_Area markers on M2, 719 on M3 and 1,026 of corner spacing on M2 to
-M5, which the router had not reported, and lvs found one M2 wire of the
-database missing from the GDS. The cause of the routing markers was not
-found in this session.
+run E8) then failed three checks that the normal flow passed in T5. Setup
+missed by 0.6 ps on ``llr_ready`` to ``u_output_stage.data[3]``, through a
+hold buffer that the round had put on the port's net. The routing check
+found 9,685 Min_Area markers on M2, 719 on M3 and 1,026 of corner spacing on
+M2 to M5, which the router had not reported, and lvs found one M2 wire of
+the database missing from the GDS.
 
-So the stage passes a clean database unchanged (commit 41c6150), every hold
-repair of the top keeps the 10 ps setup margin, and the top's hold margin is
-40 ps instead of 25 (commit 33839de), because routing took 26 ps of hold from
-a path repaired to 25 ps at global route in T6. The repair path of the stage
-stays in the flow for a database with misses, with the routing markers
-above as a known weakness.
+Run F1's top, whose ECO stage found no miss, failed the same two layout
+checks (15,074 routing-check markers, 11,976 of them Min Area on M2, and
+three M2 paths missing from the GDS, each where the stream reported "Joining
+path ... because of short-edged begin or end segments"). The stage common to
+both was the ECO session's own extraction: OpenRCX reorders the routed wires
+of the database it extracts, and the stage had then written that database,
+so the router's short patches were lost. The same reordering, done before
+the round, is the likely cause of the 175,755 violations that the first
+trial's router began with on the kept wires; that trial was not repeated.
+
+The stage now runs every extraction in an OpenROAD session of its own
+(``flow/det_top/extract.tcl``) on a database that nothing writes back, and
+copies a database without misses through unchanged (commit 65b97ca). Every
+hold repair of the top keeps the 10 ps setup margin, and the top's hold
+margin is 40 ps instead of 25 (commits 41c6150 and 33839de), because routing
+took 26 ps of hold from a path repaired to 25 ps at global route in T6. The
+repair path of the stage was not run again after the fix.
 
 Final runs
 ==========
@@ -300,3 +310,10 @@ FF).
    fast   clk    registers, all                 2124    254.0    308.3    282.3     54.2
 
 The top's own chains hold 708, 708, 708 and 136 flops.
+
+The top's sign-off run of the second invocation failed routing (15,074
+markers) and lvs (three M2 paths), from the ECO session's extraction
+described in section 8, and was stopped during its drc. After commit 65b97ca
+the same checkout ran ``make det_top-signoff SIGNOFF_ARGS=--record`` (third
+invocation: ECO stage, final stage, GDS and the top's sign-off) and then the
+own checks (fourth invocation).
