@@ -202,19 +202,18 @@ The 20 chains are listed below. Chain lengths are in flops.
 ========  ======  =====================================  =======  ==============
 Chains    Clock   Flops                                  Length   Run
 ========  ======  =====================================  =======  ==============
-0 to 15   clk     chain c of ``u_engine<k>`` is          981 or   E7
+0 to 15   clk     chain c of ``u_engine<k>`` is          981 or   F1
                   chain 4k + c                           982
-16 to 18  clk     the top's ``clk`` flops, by x          708      after T5
+16 to 18  clk     the top's ``clk`` flops, by x          708      F1
                   position
-19        hclk    the top's ``hclk`` flops               136      after T5
+19        hclk    the top's ``hclk`` flops               136      F1
 ========  ======  =====================================  =======  ==============
 
-Engine chains 0 and 2 hold 981 flops and chains 1 and 3 hold 982. The top's
-run T5 had 2,124 ``clk`` flops on one chain, which the run after T5 split
-over three at stitching, so that no top chain is longer than an engine
-chain. The scan shift check of the final runs is still to confirm the
-lengths on the routed databases. The longest chain sets the shift load at
-982 cycles, 9.82 us at 100 MHz.
+Engine chains 0 and 2 hold 981 flops and chains 1 and 3 hold 982, as the
+chain trace of each level's final stage found them in run F1. The top's
+2,124 ``clk`` flops are split over three chains, so that no top chain is
+longer than an engine chain. The longest chain sets the shift load at 982
+cycles, 9.82 us at 100 MHz.
 
 SDFH has only an inverted output, so every stage of a chain inverts and a
 chain of odd length returns its input inverted. The exact order of the cells
@@ -291,7 +290,7 @@ Floorplan and keep-out
 
 The die follows from the engine's outline as the detector specification
 derives it (section Top-level floorplan). With the engine of 105.84 um by
-98.28 um in the floorplan of the runs after E7 and T5, it is 164.70 um wide
+98.28 um of runs E8 and F1, it is 164.70 um wide
 (W) and 443.88 um high (H). The four engines stand as rows from the south, with the sample
 lanes entering their west edges and the LLRs leaving their east edges.
 
@@ -383,60 +382,64 @@ Both are measured by the testbench's workload run (16 sectors of 512 beats
 on the reset taps) with ``scripts/latency.sh``, which prints the two figures
 and judges them against the locked limits. The results are given below.
 
-===========================  ==========  =======  ============  =================
-Figure                       Bound       RTL      Synthesized   Sign-off netlist
-                                                  netlist
-===========================  ==========  =======  ============  =================
-Worst latency (cycles)       272         269      269           to be measured in
-                                                                the final run
-Throughput (bits per cycle)  7.99        8.0000   8.0000        to be measured in
-                                                                the final run
-===========================  ==========  =======  ============  =================
+===========================  ======  ========  ============  ================
+Figure                       Bound   RTL (L1)  Synthesized   Sign-off
+                                               netlists      netlists of F1
+                                               (L2)          (L5)
+===========================  ======  ========  ============  ================
+Worst latency (cycles)       272     269       269           269
+Throughput (bits per cycle)  7.99    8.0000    8.0000        8.0000
+===========================  ======  ========  ============  ================
 
-The RTL and synthesized-netlist figures come from the runs L1 and L2 of the
-run record Workload Latency and Throughput, at commit ``5959ccc``. The
-synthesized netlists have no scan. Runs L3 and L4 of the same record, with
-the engine's placed netlist and then its sign-off netlist in every engine
-row beside the top's synthesized netlist, gave the same figures. Netlists
-are simulated with zero delay.
+The figures come from the runs named, which the run record Workload Latency
+and Throughput gives. Run L5 took the netlists with scan of both levels that
+the sign-off runs of run F1 wrote, the top's with the engine's in every
+engine row, which are the netlists that the hand-off takes. The synthesized netlists
+have no scan. Netlists are simulated with zero delay.
 
 Measured figures
 ================
 
 The physical figures of the final runs are listed below with their plan or
-bound. Earlier runs are recorded in the run table.
+bound. Figures of the top's sign-off run are still to come, and those rows
+are marked. Earlier runs are recorded in the run table.
 
-==============================  ===========  ==================  ====================  ====
-Figure                          Level        Plan or bound       Measured              Run
-==============================  ===========  ==================  ====================  ====
-Die area                        det_engine   at most 10,500 um2  to be measured in
-                                             (10,402 planned)    the final run
-Die area                        det_top      at most 74,500 um2  to be measured in
-                                             (73,107 planned)    the final run
-Utilization at placement        det_engine   54% start           to be measured in
-                                                                 the final run
-Utilization with macros         det_top      none                to be measured in
-                                                                 the final run
-``clk`` insertion delay, SS     det_top      none                to be measured in
-(mean at registers)                                              the final run
-``clk`` skew at registers, SS   det_top      none                to be measured in
-                                                                 the final run
-``hclk`` insertion delay, SS    det_top      none                to be measured in
-                                                                 the final run
-``hclk`` skew at registers, SS  det_top      none                to be measured in
-                                                                 the final run
-Setup slack, func, SS           each level   0 ps or more        to be measured in
-                                                                 the final run
-Hold slack, func, FF            each level   0 ps or more        to be measured in
-                                                                 the final run
-Static IR drop, VDD and VSS     det_engine   at most 0.5%        to be measured in
-                                                                 the final run
-Static IR drop, VDD and VSS     det_top      at most 2.5%        to be measured in
-                                                                 the final run
-==============================  ===========  ==================  ====================  ====
+==============================  ==========  ==================  ====================  ===========
+Figure                          Level       Plan or bound       Measured              Run
+==============================  ==========  ==================  ====================  ===========
+Die area                        det_engine  at most 10,500 um2  10,402.0 um2          F1
+Die area                        det_top     at most 74,500 um2  73,107.0 um2          F1, floorplan
+Utilization at placement        det_engine  54% start           54.1%                 F1
+Utilization with macros         det_top     none                to be measured in
+                                                                the final run
+``clk`` insertion delay, SS     det_engine  none                237 ps                F1
+(mean at registers)
+``clk`` skew at registers, SS   det_engine  none                28 ps                 F1
+``clk`` insertion delay, SS     det_top     none                472.7 ps              F1, final
+(mean at registers)                                                                   stage
+``clk`` skew at registers, SS   det_top     none                53.7 ps               F1, final
+                                                                                      stage
+``hclk`` insertion delay, SS    det_top     none                100.8 ps              F1, final
+                                                                                      stage
+``hclk`` skew at registers, SS  det_top     none                10.3 ps               F1, final
+                                                                                      stage
+Setup slack, func, SS           det_engine  0 ps or more        +17.7 ps              F1
+Setup slack, func, SS           det_top     0 ps or more        to be measured in
+                                                                the final run
+Hold slack, func, FF            det_engine  0 ps or more        +14.7 ps              F1
+Hold slack, func, FF            det_top     0 ps or more        to be measured in
+                                                                the final run
+Static IR drop, worst rail      det_engine  at most 0.5%        0.31%                 F1
+Static IR drop, VDD and VSS     det_top     at most 2.5%        to be measured in
+                                                                the final run
+==============================  ==========  ==================  ====================  ===========
 
-Timing, power and IR-drop figures rest on the typical-only SRAM views and are
-estimates.
+The engine's figures come from its sign-off run in run F1, which ended in
+``SIGNOFF PASS``, and its placement utilization from the flow's placement
+stage. The top's clock figures come from the latency report of its final
+stage in run F1, and its die from its floorplan stage (164.70 um by
+443.88 um). Timing, power and IR-drop figures rest on the typical-only
+SRAM views and are estimates.
 
 Not checked
 ===========
@@ -459,4 +462,3 @@ confirm.
 * The platform has no antenna rules, so no antenna check was made.
 * The abstract has not been tried in an SoC floorplan with the monitor in
   the keep-out.
-* The latency and throughput of the sign-off netlists are not yet measured.

@@ -1005,17 +1005,15 @@ chain of the top never ends on the first stage of a synchronizer.
 ==========  ======  ==========================  ======================  ===========
 Chains      Clock   Flops                       Length                  Run
 ==========  ======  ==========================  ======================  ===========
-0 to 15     clk     the engines' chains         981 (c = 0, 2) and      E7
+0 to 15     clk     the engines' chains         981 (c = 0, 2) and      E7, F1
                                                 982 (c = 1, 3)
-16 to 18    clk     the top's ``clk`` flops     708 each                after T5
-19          hclk    the top's ``hclk`` flops    136                     after T5
+16 to 18    clk     the top's ``clk`` flops     708 each                T6, F1
+19          hclk    the top's ``hclk`` flops    136                     T6, F1
 ==========  ======  ==========================  ======================  ===========
 
-The top's ``clk`` flops were one chain of 2,124 in run T5. In the top's run
-after T5 the stitching gave three chains of 708 and one of 136, as its STIL
-plan and its chain report after the clock tree show, and the engine's run
-after E7 kept the engine chains at 981 and 982. The scan shift check of the
-final runs is still to confirm them on the routed databases. The longest
+The top's ``clk`` flops were one chain of 2,124 in run T5. From run T6 on
+the stitching gives three chains of 708 and one of 136, and the chain trace
+of the final stage of run F1 found these lengths at both levels. The longest
 chain is 982 flops, so a shift load takes 982 cycles.
 SDFH has only an inverted output, so every stage of a chain inverts, and a
 chain returns its input inverted when it holds an odd number of stages.
