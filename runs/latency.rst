@@ -76,9 +76,9 @@ and printed the lines below.
    LATENCY PASS netlist
 
 Run L3 took the engine's placed database (stage 4) of run E8, which was in
-progress at commit ``2450589``, with its four scan chains
-stitched, and wrote its netlist with OpenROAD's ``write_verilog``. It was run
-beside the top's synthesized netlist of run L2. The netlist is in the form
+progress at commit ``2450589``, with its four scan chains stitched, and
+wrote its netlist with OpenROAD's ``write_verilog``. It was run beside the
+top's synthesized netlist of run L2. The netlist is in the form
 that the sign-off netlists take, with SDFH scan flops, repair buffers and
 1,326 tap cells without pins, which the script gives empty modules.
 
