@@ -31,42 +31,52 @@ Ports
 Placement and budgets
 ---------------------
 
-The ports are listed below by edge. Positions are the regions of the pin
-plan, in um from the die origin at the south-west corner, for the planned
-die of section `Floorplan and keep-out`_. The exact pin shapes are those of
-the hand-off abstract. Budgets are the delays allowed outside the block. They
-count from the mean arrival of the clock at the block's own registers, so
-the SoC's flop at the far end of a port is taken to be clocked at that time,
-and its clock must be balanced to the block's insertion delay (section
-`Measured figures`_). The minimum outside delay is 0 for every port.
+The ports are listed below by edge, with the span of their pins in um from
+the die origin at the south-west corner as run F1 placed them (top-level
+DEF of its sign-off run). The exact pin shapes are those of the hand-off
+abstract. Budgets are the delays allowed outside the block. They count from
+the mean arrival of the clock at the block's own registers, so the SoC's
+flop at the far end of a port is taken to be clocked at that time, and its
+clock must be balanced to the block's insertion delay (section `Measured
+figures`_). The minimum outside delay is 0 for every port.
 
-========================================  ======  ===================================  ======  ==========
-Ports                                     Edge    Position                             Clock   Outside
-========================================  ======  ===================================  ======  ==========
-Lane k of ``smp_data`` (bits 27k+26:27k)  west    y from Yk + 8 to Yk + 98.28          clk     470 ps in
-``smp_valid``                             west    y from 223.07 to 231.07              clk     470 ps in
-``smp_ready``                             west    y from 223.07 to 231.07              clk     470 ps out
-``clk``                                   west    y from 223.07 to 231.07
-``rst_n``, ``test_mode``, ``scan_en``     west    y from 223.07 to 231.07              see     see
-                                                                                       below   below
-``scan_in``, ``scan_out`` 4k to 4k+3      west    y from Yk to Yk + 6                  clk     588 ps
-``scan_in``, ``scan_out`` 16 to 18        west    y from 1.08 to 13.12                 clk     588 ps
-``llr_valid``, ``llr_data``               east    y from 15.12 to 242.48               clk     590 ps out
-``llr_ready``                             east    y from 15.12 to 242.48               clk     590 ps in
-``hclk``                                  south   x from 15.12 to 121.50
-``hresetn``, ``hsel``, ``haddr``,         south   x from 15.12 to 121.50               hclk    1,000 ps in
+=========================================  ======  ========================  ======  ==========
+Ports                                      Edge    Pins in run F1            Clock   Outside
+=========================================  ======  ========================  ======  ==========
+``smp_data`` lane 0 (bits 26:0)            west    y 110.84 to 113.34        clk     470 ps in
+``smp_data`` lane 1 (bits 53:27)           west    y 219.42 to 221.92        clk     470 ps in
+``smp_data`` lane 2 (bits 80:54)           west    y 240.25 to 242.75        clk     470 ps in
+``smp_data`` lane 3 (bits 107:81)          west    y 348.83 to 351.32        clk     470 ps in
+``smp_valid``                              west    y 223.26                  clk     470 ps in
+``smp_ready``                              west    y 223.16                  clk     470 ps out
+``rst_n``, ``test_mode``                   west    y 223.45, 223.36          see     see
+                                                                             below   below
+``scan_en``                                west    y 230.94                  see     see
+                                                                             below   below
+``clk``                                    west    y 231.04
+``scan_in``, ``scan_out`` 0 to 3           west    y 15.13 to 15.80          clk     588 ps
+``scan_in``, ``scan_out`` 4 to 7           west    y 123.71 to 124.38        clk     588 ps
+``scan_in``, ``scan_out`` 8 to 11          west    y 232.28 to 232.96        clk     588 ps
+``scan_in``, ``scan_out`` 12 to 15         west    y 340.76 to 341.44        clk     588 ps
+``scan_in``, ``scan_out`` 16 to 18         west    y 12.64 to 13.12          clk     588 ps
+``llr_valid``, ``llr_data``                east    y 218.08 to 225.85        clk     590 ps out
+``llr_ready``                              east    y 218.08 to 225.85        clk     590 ps in
+``hclk``                                   south   x 84.54
+``hresetn``, ``hsel``, ``haddr``,          south   x 15.13 to 86.27          hclk    1,000 ps in
 ``htrans``, ``hwrite``, ``hsize``,
 ``hburst``, ``hprot``, ``hwdata``,
 ``hready``
-``hreadyout``, ``hresp``, ``hrdata``      south   x from 15.12 to 121.50               hclk    1,000 ps out
-``scan_in[19]``, ``scan_out[19]``         south   x from 15.12 to 121.50               hclk    1,250 ps
-========================================  ======  ===================================  ======  ==========
+``hreadyout``, ``hresp``, ``hrdata``       south   x 15.13 to 86.27          hclk    1,000 ps out
+``scan_in[19]``, ``scan_out[19]``          south   x 16.48 and 85.88         hclk    1,250 ps
+=========================================  ======  ========================  ======  ==========
 
-Yk is the south edge of ``u_engine<k>``, planned at 15.12, 123.66, 232.20
-and 340.74 um for k = 0 to 3. The ``clk`` group sits on the west edge in the
-channel between ``u_engine1`` and ``u_engine2``, and the LLR port ends below
-the reorder banks of ``u_engine2`` and ``u_engine3``, which stack under the
-keep-out.
+The pin plan keeps each group inside a region of its edge, so a later run
+moves pins only within it. Lane k enters level with ``u_engine<k>`` and the
+engine's scan pins at its south end, the ``clk`` group sits in the channel
+between ``u_engine1`` and ``u_engine2``, the top's ``clk`` chains beside the
+south strip, the AHB group between x = 15.12 and 121.50 um, and the LLR port
+between y = 15.12 and 242.48 um, below the reorder banks of ``u_engine2``
+and ``u_engine3``, which stack under the keep-out.
 
 The timing of the static and asynchronous inputs is given below.
 
