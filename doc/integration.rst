@@ -410,46 +410,39 @@ have no scan. Netlists are simulated with zero delay.
 Measured figures
 ================
 
-The physical figures of the final runs are listed below with their plan or
-bound. Figures of the top's sign-off run are still to come, and those rows
-are marked. Earlier runs are recorded in the run table.
+The physical figures of the final run F1 are listed below with their plan or
+bound. Earlier runs are recorded in the run table.
 
-==============================  ==========  ==================  ====================  ===========
-Figure                          Level       Plan or bound       Measured              Run
-==============================  ==========  ==================  ====================  ===========
-Die area                        det_engine  at most 10,500 um2  10,402.0 um2          F1
-Die area                        det_top     at most 74,500 um2  73,107.0 um2          F1, floorplan
-Utilization at placement        det_engine  54% start           54.1%                 F1
-Utilization with macros         det_top     none                to be measured in
-                                                                the final run
-``clk`` insertion delay, SS     det_engine  none                237 ps                F1
+==============================  ==========  ==================  ============  ================
+Figure                          Level       Plan or bound       Measured      Run
+==============================  ==========  ==================  ============  ================
+Die area                        det_engine  at most 10,500 um2  10,402.0 um2  F1
+Die area                        det_top     at most 74,500 um2  73,107.0 um2  F1
+Utilization at placement        det_engine  54% start           54.1%         F1, placement
+Utilization with macros         det_top     none                62.1%         F1
+``clk`` insertion delay, SS     det_engine  none                237 ps        F1
 (mean at registers)
-``clk`` skew at registers, SS   det_engine  none                28 ps                 F1
-``clk`` insertion delay, SS     det_top     none                472.7 ps              F1, final
-(mean at registers)                                                                   stage
-``clk`` skew at registers, SS   det_top     none                53.7 ps               F1, final
-                                                                                      stage
-``hclk`` insertion delay, SS    det_top     none                100.8 ps              F1, final
-                                                                                      stage
-``hclk`` skew at registers, SS  det_top     none                10.3 ps               F1, final
-                                                                                      stage
-Setup slack, func, SS           det_engine  0 ps or more        +17.7 ps              F1
-Setup slack, func, SS           det_top     0 ps or more        to be measured in
-                                                                the final run
-Hold slack, func, FF            det_engine  0 ps or more        +14.7 ps              F1
-Hold slack, func, FF            det_top     0 ps or more        to be measured in
-                                                                the final run
-Static IR drop, worst rail      det_engine  at most 0.5%        0.31%                 F1
-Static IR drop, VDD and VSS     det_top     at most 2.5%        to be measured in
-                                                                the final run
-==============================  ==========  ==================  ====================  ===========
+``clk`` skew at registers, SS   det_engine  none                28 ps         F1
+``clk`` insertion delay, SS     det_top     none                472.7 ps      F1
+(mean at registers)
+``clk`` skew at registers, SS   det_top     none                54.2 ps       F1
+``hclk`` insertion delay, SS    det_top     none                100.8 ps      F1
+``hclk`` skew at registers, SS  det_top     none                10.3 ps       F1, final stage
+Setup slack, func, SS           det_engine  0 ps or more        +17.7 ps      F1
+Setup slack, func, SS           det_top     0 ps or more        +20.3 ps      F1
+Hold slack, func, FF            det_engine  0 ps or more        +14.7 ps      F1
+Hold slack, func, FF            det_top     0 ps or more        +22.5 ps      F1
+Static IR drop, worst rail      det_engine  at most 0.5%        0.31%         F1
+Static IR drop, worst rail      det_top     at most 2.5%        1.82%         F1
+==============================  ==========  ==================  ============  ================
 
-The engine's figures come from its sign-off run in run F1, which ended in
-``SIGNOFF PASS``, and its placement utilization from the flow's placement
-stage. The top's clock figures come from the latency report of its final
-stage in run F1, and its die from its floorplan stage (164.70 um by
-443.88 um). Timing, power and IR-drop figures rest on the typical-only
-SRAM views and are estimates.
+The figures come from the sign-off runs of both levels in run F1, except
+the two marked with a stage, which come from the flow's reports. The
+engine's run ended in ``SIGNOFF PASS``. The top's run passed every check
+but one, levels, which found no sign-off run of the engine's own that had
+judged the engine GDS that the top instantiates. The top's utilization
+counts cells, taps and macros over the core. Timing, power and IR-drop
+figures rest on the typical-only SRAM views and are estimates.
 
 Not checked
 ===========

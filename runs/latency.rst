@@ -143,4 +143,4 @@ skew and path delays out, which the sign-off timing checks cover. The
 synthesized netlists have no scan flops, so run L2 says nothing about the
 scan insertion, and runs L3 and L4 have scan only in the engines. Run L5
 took the top's netlist as its sign-off run exported it, while the rest of
-that run was still going, so its verdict was not known then.
+that run was still going. That run later passed every check but levels.
