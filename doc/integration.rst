@@ -102,8 +102,8 @@ Every input is timed as driven by a ``BUFx4_ASAP7_75t_L``, and every output
 as loaded with 5 fF, except the LLR port, which drives 10 fF because it
 crosses the channel to the LDPC decoder. Every port except the two clocks
 has a buffer inside the block, inserted at placement, so none connects
-straight to a flop or a macro. A driver weaker than ``BUFx4`` or a load above these values must be
-timed again at the SoC level.
+straight to a flop or a macro. A driver weaker than ``BUFx4`` or a load
+above these values must be timed again at the SoC level.
 
 Clocks
 ======
