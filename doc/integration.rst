@@ -256,13 +256,13 @@ included.
 Bumps
 -----
 
-The static-drop analysis feeds the block from the lattice of bumps below,
-which the SoC's bump plan must match or improve on. Bump sites are 20 um apart in x and 15 um in y,
+The floorplan lays out the lattice of bumps below, which the SoC's bump plan
+must match or improve on. Bump sites are 20 um apart in x and 15 um in y,
 centred on the die, and carry VDD and VSS in a checkerboard, so the bumps of
 one net are 40 um apart in x and 30 um in y. Every pad is 16 um wide and
-covers two M9 straps of its own net, and the analysis feeds each bump at
-four points on those straps, 4 um from its centre in x and y. The centres
-of the pads, for the planned die, are given below.
+covers two M9 straps of its own net, and the static-drop analysis feeds each
+bump at four points on those straps, 4 um from its centre in x and y. The
+centres of the pads that the floorplan of run F1 wrote are given below.
 
 =====  ==========================  =================================  =====
 Net    x (um)                      y (um)                             Bumps
@@ -273,6 +273,14 @@ VSS    32, 72, 112, 152            26.94 + 30n, for n from 0 to 13    56
 
 The ten pads at x = 132 and 152 um above y = 296 um lie over the keep-out.
 They carry only power, like the mesh under them.
+
+Note that the static-drop analysis of run F1 took its feed points from the
+top's sign-off configuration, which still holds the lattice of the narrower
+die of run T5: VDD pads at x = 28, 68, 108 and 148 um with y = 26.94 + 30n
+(n from 0 to 13), and VSS pads at x = 8, 48, 88 and 128 um with y = 11.94 +
+30n (n from 0 to 14). Those points lie on straps of their own net on the
+F1 die too, so the drop measured in run F1 holds for that lattice. The
+lattice above is not yet analysed.
 
 IR-drop shares
 --------------
@@ -460,6 +468,8 @@ confirm.
   back-annotated delays was made.
 * The IR-drop analysis is static. Dynamic drop and current density
   (electromigration) were not judged.
+* The bump lattice of the F1 floorplan has not been fed to the static-drop
+  analysis (section `Bumps`_).
 * The package and bump drop beyond the feed points, and any coupling between
   the M8 and M9 mesh and the monitor in the keep-out, were not analysed.
 * The platform has no antenna rules, so no antenna check was made.
