@@ -117,470 +117,470 @@ reason = "held copy, written only as the request rises and unchanged until the a
 # the floorplan (its report power_sources.toml).
 [power]
 sources.VDD = [
-    ["M9", 24.000, 22.940],
-    ["M9", 24.000, 30.940],
-    ["M9", 32.000, 22.940],
-    ["M9", 32.000, 30.940],
-    ["M9", 64.000, 22.940],
-    ["M9", 64.000, 30.940],
-    ["M9", 72.000, 22.940],
-    ["M9", 72.000, 30.940],
-    ["M9", 104.000, 22.940],
-    ["M9", 104.000, 30.940],
-    ["M9", 112.000, 22.940],
-    ["M9", 112.000, 30.940],
-    ["M9", 144.000, 22.940],
-    ["M9", 144.000, 30.940],
-    ["M9", 152.000, 22.940],
-    ["M9", 152.000, 30.940],
-    ["M9", 24.000, 52.940],
-    ["M9", 24.000, 60.940],
-    ["M9", 32.000, 52.940],
-    ["M9", 32.000, 60.940],
-    ["M9", 64.000, 52.940],
-    ["M9", 64.000, 60.940],
-    ["M9", 72.000, 52.940],
-    ["M9", 72.000, 60.940],
-    ["M9", 104.000, 52.940],
-    ["M9", 104.000, 60.940],
-    ["M9", 112.000, 52.940],
-    ["M9", 112.000, 60.940],
-    ["M9", 144.000, 52.940],
-    ["M9", 144.000, 60.940],
-    ["M9", 152.000, 52.940],
-    ["M9", 152.000, 60.940],
-    ["M9", 24.000, 82.940],
-    ["M9", 24.000, 90.940],
-    ["M9", 32.000, 82.940],
-    ["M9", 32.000, 90.940],
-    ["M9", 64.000, 82.940],
-    ["M9", 64.000, 90.940],
-    ["M9", 72.000, 82.940],
-    ["M9", 72.000, 90.940],
-    ["M9", 104.000, 82.940],
-    ["M9", 104.000, 90.940],
-    ["M9", 112.000, 82.940],
-    ["M9", 112.000, 90.940],
-    ["M9", 144.000, 82.940],
-    ["M9", 144.000, 90.940],
-    ["M9", 152.000, 82.940],
-    ["M9", 152.000, 90.940],
-    ["M9", 24.000, 112.940],
-    ["M9", 24.000, 120.940],
-    ["M9", 32.000, 112.940],
-    ["M9", 32.000, 120.940],
-    ["M9", 64.000, 112.940],
-    ["M9", 64.000, 120.940],
-    ["M9", 72.000, 112.940],
-    ["M9", 72.000, 120.940],
-    ["M9", 104.000, 112.940],
-    ["M9", 104.000, 120.940],
-    ["M9", 112.000, 112.940],
-    ["M9", 112.000, 120.940],
-    ["M9", 144.000, 112.940],
-    ["M9", 144.000, 120.940],
-    ["M9", 152.000, 112.940],
-    ["M9", 152.000, 120.940],
-    ["M9", 24.000, 142.940],
-    ["M9", 24.000, 150.940],
-    ["M9", 32.000, 142.940],
-    ["M9", 32.000, 150.940],
-    ["M9", 64.000, 142.940],
-    ["M9", 64.000, 150.940],
-    ["M9", 72.000, 142.940],
-    ["M9", 72.000, 150.940],
-    ["M9", 104.000, 142.940],
-    ["M9", 104.000, 150.940],
-    ["M9", 112.000, 142.940],
-    ["M9", 112.000, 150.940],
-    ["M9", 144.000, 142.940],
-    ["M9", 144.000, 150.940],
-    ["M9", 152.000, 142.940],
-    ["M9", 152.000, 150.940],
-    ["M9", 24.000, 172.940],
-    ["M9", 24.000, 180.940],
-    ["M9", 32.000, 172.940],
-    ["M9", 32.000, 180.940],
-    ["M9", 64.000, 172.940],
-    ["M9", 64.000, 180.940],
-    ["M9", 72.000, 172.940],
-    ["M9", 72.000, 180.940],
-    ["M9", 104.000, 172.940],
-    ["M9", 104.000, 180.940],
-    ["M9", 112.000, 172.940],
-    ["M9", 112.000, 180.940],
-    ["M9", 144.000, 172.940],
-    ["M9", 144.000, 180.940],
-    ["M9", 152.000, 172.940],
-    ["M9", 152.000, 180.940],
-    ["M9", 24.000, 202.940],
-    ["M9", 24.000, 210.940],
-    ["M9", 32.000, 202.940],
-    ["M9", 32.000, 210.940],
-    ["M9", 64.000, 202.940],
-    ["M9", 64.000, 210.940],
-    ["M9", 72.000, 202.940],
-    ["M9", 72.000, 210.940],
-    ["M9", 104.000, 202.940],
-    ["M9", 104.000, 210.940],
-    ["M9", 112.000, 202.940],
-    ["M9", 112.000, 210.940],
-    ["M9", 144.000, 202.940],
-    ["M9", 144.000, 210.940],
-    ["M9", 152.000, 202.940],
-    ["M9", 152.000, 210.940],
-    ["M9", 24.000, 232.940],
-    ["M9", 24.000, 240.940],
-    ["M9", 32.000, 232.940],
-    ["M9", 32.000, 240.940],
-    ["M9", 64.000, 232.940],
-    ["M9", 64.000, 240.940],
-    ["M9", 72.000, 232.940],
-    ["M9", 72.000, 240.940],
-    ["M9", 104.000, 232.940],
-    ["M9", 104.000, 240.940],
-    ["M9", 112.000, 232.940],
-    ["M9", 112.000, 240.940],
-    ["M9", 144.000, 232.940],
-    ["M9", 144.000, 240.940],
-    ["M9", 152.000, 232.940],
-    ["M9", 152.000, 240.940],
-    ["M9", 24.000, 262.940],
-    ["M9", 24.000, 270.940],
-    ["M9", 32.000, 262.940],
-    ["M9", 32.000, 270.940],
-    ["M9", 64.000, 262.940],
-    ["M9", 64.000, 270.940],
-    ["M9", 72.000, 262.940],
-    ["M9", 72.000, 270.940],
-    ["M9", 104.000, 262.940],
-    ["M9", 104.000, 270.940],
-    ["M9", 112.000, 262.940],
-    ["M9", 112.000, 270.940],
-    ["M9", 144.000, 262.940],
-    ["M9", 144.000, 270.940],
-    ["M9", 152.000, 262.940],
-    ["M9", 152.000, 270.940],
-    ["M9", 24.000, 292.940],
-    ["M9", 24.000, 300.940],
-    ["M9", 32.000, 292.940],
-    ["M9", 32.000, 300.940],
-    ["M9", 64.000, 292.940],
-    ["M9", 64.000, 300.940],
-    ["M9", 72.000, 292.940],
-    ["M9", 72.000, 300.940],
-    ["M9", 104.000, 292.940],
-    ["M9", 104.000, 300.940],
-    ["M9", 112.000, 292.940],
-    ["M9", 112.000, 300.940],
-    ["M9", 144.000, 292.940],
-    ["M9", 144.000, 300.940],
-    ["M9", 152.000, 292.940],
-    ["M9", 152.000, 300.940],
-    ["M9", 24.000, 322.940],
-    ["M9", 24.000, 330.940],
-    ["M9", 32.000, 322.940],
-    ["M9", 32.000, 330.940],
-    ["M9", 64.000, 322.940],
-    ["M9", 64.000, 330.940],
-    ["M9", 72.000, 322.940],
-    ["M9", 72.000, 330.940],
-    ["M9", 104.000, 322.940],
-    ["M9", 104.000, 330.940],
-    ["M9", 112.000, 322.940],
-    ["M9", 112.000, 330.940],
-    ["M9", 144.000, 322.940],
-    ["M9", 144.000, 330.940],
-    ["M9", 152.000, 322.940],
-    ["M9", 152.000, 330.940],
-    ["M9", 24.000, 352.940],
-    ["M9", 24.000, 360.940],
-    ["M9", 32.000, 352.940],
-    ["M9", 32.000, 360.940],
-    ["M9", 64.000, 352.940],
-    ["M9", 64.000, 360.940],
-    ["M9", 72.000, 352.940],
-    ["M9", 72.000, 360.940],
-    ["M9", 104.000, 352.940],
-    ["M9", 104.000, 360.940],
-    ["M9", 112.000, 352.940],
-    ["M9", 112.000, 360.940],
-    ["M9", 144.000, 352.940],
-    ["M9", 144.000, 360.940],
-    ["M9", 152.000, 352.940],
-    ["M9", 152.000, 360.940],
-    ["M9", 24.000, 382.940],
-    ["M9", 24.000, 390.940],
-    ["M9", 32.000, 382.940],
-    ["M9", 32.000, 390.940],
-    ["M9", 64.000, 382.940],
-    ["M9", 64.000, 390.940],
-    ["M9", 72.000, 382.940],
-    ["M9", 72.000, 390.940],
-    ["M9", 104.000, 382.940],
-    ["M9", 104.000, 390.940],
-    ["M9", 112.000, 382.940],
-    ["M9", 112.000, 390.940],
-    ["M9", 144.000, 382.940],
-    ["M9", 144.000, 390.940],
-    ["M9", 152.000, 382.940],
-    ["M9", 152.000, 390.940],
-    ["M9", 24.000, 412.940],
-    ["M9", 24.000, 420.940],
-    ["M9", 32.000, 412.940],
-    ["M9", 32.000, 420.940],
-    ["M9", 64.000, 412.940],
-    ["M9", 64.000, 420.940],
-    ["M9", 72.000, 412.940],
-    ["M9", 72.000, 420.940],
-    ["M9", 104.000, 412.940],
-    ["M9", 104.000, 420.940],
-    ["M9", 112.000, 412.940],
-    ["M9", 112.000, 420.940],
-    ["M9", 144.000, 412.940],
-    ["M9", 144.000, 420.940],
-    ["M9", 152.000, 412.940],
-    ["M9", 152.000, 420.940],
+    ["M9", 8.000, 7.940],
+    ["M9", 8.000, 15.940],
+    ["M9", 16.000, 7.940],
+    ["M9", 16.000, 15.940],
+    ["M9", 48.000, 7.940],
+    ["M9", 48.000, 15.940],
+    ["M9", 56.000, 7.940],
+    ["M9", 56.000, 15.940],
+    ["M9", 88.000, 7.940],
+    ["M9", 88.000, 15.940],
+    ["M9", 96.000, 7.940],
+    ["M9", 96.000, 15.940],
+    ["M9", 128.000, 7.940],
+    ["M9", 128.000, 15.940],
+    ["M9", 136.000, 7.940],
+    ["M9", 136.000, 15.940],
+    ["M9", 8.000, 37.940],
+    ["M9", 8.000, 45.940],
+    ["M9", 16.000, 37.940],
+    ["M9", 16.000, 45.940],
+    ["M9", 48.000, 37.940],
+    ["M9", 48.000, 45.940],
+    ["M9", 56.000, 37.940],
+    ["M9", 56.000, 45.940],
+    ["M9", 88.000, 37.940],
+    ["M9", 88.000, 45.940],
+    ["M9", 96.000, 37.940],
+    ["M9", 96.000, 45.940],
+    ["M9", 128.000, 37.940],
+    ["M9", 128.000, 45.940],
+    ["M9", 136.000, 37.940],
+    ["M9", 136.000, 45.940],
+    ["M9", 8.000, 67.940],
+    ["M9", 8.000, 75.940],
+    ["M9", 16.000, 67.940],
+    ["M9", 16.000, 75.940],
+    ["M9", 48.000, 67.940],
+    ["M9", 48.000, 75.940],
+    ["M9", 56.000, 67.940],
+    ["M9", 56.000, 75.940],
+    ["M9", 88.000, 67.940],
+    ["M9", 88.000, 75.940],
+    ["M9", 96.000, 67.940],
+    ["M9", 96.000, 75.940],
+    ["M9", 128.000, 67.940],
+    ["M9", 128.000, 75.940],
+    ["M9", 136.000, 67.940],
+    ["M9", 136.000, 75.940],
+    ["M9", 8.000, 97.940],
+    ["M9", 8.000, 105.940],
+    ["M9", 16.000, 97.940],
+    ["M9", 16.000, 105.940],
+    ["M9", 48.000, 97.940],
+    ["M9", 48.000, 105.940],
+    ["M9", 56.000, 97.940],
+    ["M9", 56.000, 105.940],
+    ["M9", 88.000, 97.940],
+    ["M9", 88.000, 105.940],
+    ["M9", 96.000, 97.940],
+    ["M9", 96.000, 105.940],
+    ["M9", 128.000, 97.940],
+    ["M9", 128.000, 105.940],
+    ["M9", 136.000, 97.940],
+    ["M9", 136.000, 105.940],
+    ["M9", 8.000, 127.940],
+    ["M9", 8.000, 135.940],
+    ["M9", 16.000, 127.940],
+    ["M9", 16.000, 135.940],
+    ["M9", 48.000, 127.940],
+    ["M9", 48.000, 135.940],
+    ["M9", 56.000, 127.940],
+    ["M9", 56.000, 135.940],
+    ["M9", 88.000, 127.940],
+    ["M9", 88.000, 135.940],
+    ["M9", 96.000, 127.940],
+    ["M9", 96.000, 135.940],
+    ["M9", 128.000, 127.940],
+    ["M9", 128.000, 135.940],
+    ["M9", 136.000, 127.940],
+    ["M9", 136.000, 135.940],
+    ["M9", 8.000, 157.940],
+    ["M9", 8.000, 165.940],
+    ["M9", 16.000, 157.940],
+    ["M9", 16.000, 165.940],
+    ["M9", 48.000, 157.940],
+    ["M9", 48.000, 165.940],
+    ["M9", 56.000, 157.940],
+    ["M9", 56.000, 165.940],
+    ["M9", 88.000, 157.940],
+    ["M9", 88.000, 165.940],
+    ["M9", 96.000, 157.940],
+    ["M9", 96.000, 165.940],
+    ["M9", 128.000, 157.940],
+    ["M9", 128.000, 165.940],
+    ["M9", 136.000, 157.940],
+    ["M9", 136.000, 165.940],
+    ["M9", 8.000, 187.940],
+    ["M9", 8.000, 195.940],
+    ["M9", 16.000, 187.940],
+    ["M9", 16.000, 195.940],
+    ["M9", 48.000, 187.940],
+    ["M9", 48.000, 195.940],
+    ["M9", 56.000, 187.940],
+    ["M9", 56.000, 195.940],
+    ["M9", 88.000, 187.940],
+    ["M9", 88.000, 195.940],
+    ["M9", 96.000, 187.940],
+    ["M9", 96.000, 195.940],
+    ["M9", 128.000, 187.940],
+    ["M9", 128.000, 195.940],
+    ["M9", 136.000, 187.940],
+    ["M9", 136.000, 195.940],
+    ["M9", 8.000, 217.940],
+    ["M9", 8.000, 225.940],
+    ["M9", 16.000, 217.940],
+    ["M9", 16.000, 225.940],
+    ["M9", 48.000, 217.940],
+    ["M9", 48.000, 225.940],
+    ["M9", 56.000, 217.940],
+    ["M9", 56.000, 225.940],
+    ["M9", 88.000, 217.940],
+    ["M9", 88.000, 225.940],
+    ["M9", 96.000, 217.940],
+    ["M9", 96.000, 225.940],
+    ["M9", 128.000, 217.940],
+    ["M9", 128.000, 225.940],
+    ["M9", 136.000, 217.940],
+    ["M9", 136.000, 225.940],
+    ["M9", 8.000, 247.940],
+    ["M9", 8.000, 255.940],
+    ["M9", 16.000, 247.940],
+    ["M9", 16.000, 255.940],
+    ["M9", 48.000, 247.940],
+    ["M9", 48.000, 255.940],
+    ["M9", 56.000, 247.940],
+    ["M9", 56.000, 255.940],
+    ["M9", 88.000, 247.940],
+    ["M9", 88.000, 255.940],
+    ["M9", 96.000, 247.940],
+    ["M9", 96.000, 255.940],
+    ["M9", 128.000, 247.940],
+    ["M9", 128.000, 255.940],
+    ["M9", 136.000, 247.940],
+    ["M9", 136.000, 255.940],
+    ["M9", 8.000, 277.940],
+    ["M9", 8.000, 285.940],
+    ["M9", 16.000, 277.940],
+    ["M9", 16.000, 285.940],
+    ["M9", 48.000, 277.940],
+    ["M9", 48.000, 285.940],
+    ["M9", 56.000, 277.940],
+    ["M9", 56.000, 285.940],
+    ["M9", 88.000, 277.940],
+    ["M9", 88.000, 285.940],
+    ["M9", 96.000, 277.940],
+    ["M9", 96.000, 285.940],
+    ["M9", 128.000, 277.940],
+    ["M9", 128.000, 285.940],
+    ["M9", 136.000, 277.940],
+    ["M9", 136.000, 285.940],
+    ["M9", 8.000, 307.940],
+    ["M9", 8.000, 315.940],
+    ["M9", 16.000, 307.940],
+    ["M9", 16.000, 315.940],
+    ["M9", 48.000, 307.940],
+    ["M9", 48.000, 315.940],
+    ["M9", 56.000, 307.940],
+    ["M9", 56.000, 315.940],
+    ["M9", 88.000, 307.940],
+    ["M9", 88.000, 315.940],
+    ["M9", 96.000, 307.940],
+    ["M9", 96.000, 315.940],
+    ["M9", 128.000, 307.940],
+    ["M9", 128.000, 315.940],
+    ["M9", 136.000, 307.940],
+    ["M9", 136.000, 315.940],
+    ["M9", 8.000, 337.940],
+    ["M9", 8.000, 345.940],
+    ["M9", 16.000, 337.940],
+    ["M9", 16.000, 345.940],
+    ["M9", 48.000, 337.940],
+    ["M9", 48.000, 345.940],
+    ["M9", 56.000, 337.940],
+    ["M9", 56.000, 345.940],
+    ["M9", 88.000, 337.940],
+    ["M9", 88.000, 345.940],
+    ["M9", 96.000, 337.940],
+    ["M9", 96.000, 345.940],
+    ["M9", 128.000, 337.940],
+    ["M9", 128.000, 345.940],
+    ["M9", 136.000, 337.940],
+    ["M9", 136.000, 345.940],
+    ["M9", 8.000, 367.940],
+    ["M9", 8.000, 375.940],
+    ["M9", 16.000, 367.940],
+    ["M9", 16.000, 375.940],
+    ["M9", 48.000, 367.940],
+    ["M9", 48.000, 375.940],
+    ["M9", 56.000, 367.940],
+    ["M9", 56.000, 375.940],
+    ["M9", 88.000, 367.940],
+    ["M9", 88.000, 375.940],
+    ["M9", 96.000, 367.940],
+    ["M9", 96.000, 375.940],
+    ["M9", 128.000, 367.940],
+    ["M9", 128.000, 375.940],
+    ["M9", 136.000, 367.940],
+    ["M9", 136.000, 375.940],
+    ["M9", 8.000, 397.940],
+    ["M9", 8.000, 405.940],
+    ["M9", 16.000, 397.940],
+    ["M9", 16.000, 405.940],
+    ["M9", 48.000, 397.940],
+    ["M9", 48.000, 405.940],
+    ["M9", 56.000, 397.940],
+    ["M9", 56.000, 405.940],
+    ["M9", 88.000, 397.940],
+    ["M9", 88.000, 405.940],
+    ["M9", 96.000, 397.940],
+    ["M9", 96.000, 405.940],
+    ["M9", 128.000, 397.940],
+    ["M9", 128.000, 405.940],
+    ["M9", 136.000, 397.940],
+    ["M9", 136.000, 405.940],
+    ["M9", 8.000, 427.940],
+    ["M9", 8.000, 435.940],
+    ["M9", 16.000, 427.940],
+    ["M9", 16.000, 435.940],
+    ["M9", 48.000, 427.940],
+    ["M9", 48.000, 435.940],
+    ["M9", 56.000, 427.940],
+    ["M9", 56.000, 435.940],
+    ["M9", 88.000, 427.940],
+    ["M9", 88.000, 435.940],
+    ["M9", 96.000, 427.940],
+    ["M9", 96.000, 435.940],
+    ["M9", 128.000, 427.940],
+    ["M9", 128.000, 435.940],
+    ["M9", 136.000, 427.940],
+    ["M9", 136.000, 435.940],
 ]
 sources.VSS = [
-    ["M9", 4.000, 7.940],
-    ["M9", 4.000, 15.940],
-    ["M9", 12.000, 7.940],
-    ["M9", 12.000, 15.940],
-    ["M9", 44.000, 7.940],
-    ["M9", 44.000, 15.940],
-    ["M9", 52.000, 7.940],
-    ["M9", 52.000, 15.940],
-    ["M9", 84.000, 7.940],
-    ["M9", 84.000, 15.940],
-    ["M9", 92.000, 7.940],
-    ["M9", 92.000, 15.940],
-    ["M9", 124.000, 7.940],
-    ["M9", 124.000, 15.940],
-    ["M9", 132.000, 7.940],
-    ["M9", 132.000, 15.940],
-    ["M9", 4.000, 37.940],
-    ["M9", 4.000, 45.940],
-    ["M9", 12.000, 37.940],
-    ["M9", 12.000, 45.940],
-    ["M9", 44.000, 37.940],
-    ["M9", 44.000, 45.940],
-    ["M9", 52.000, 37.940],
-    ["M9", 52.000, 45.940],
-    ["M9", 84.000, 37.940],
-    ["M9", 84.000, 45.940],
-    ["M9", 92.000, 37.940],
-    ["M9", 92.000, 45.940],
-    ["M9", 124.000, 37.940],
-    ["M9", 124.000, 45.940],
-    ["M9", 132.000, 37.940],
-    ["M9", 132.000, 45.940],
-    ["M9", 4.000, 67.940],
-    ["M9", 4.000, 75.940],
-    ["M9", 12.000, 67.940],
-    ["M9", 12.000, 75.940],
-    ["M9", 44.000, 67.940],
-    ["M9", 44.000, 75.940],
-    ["M9", 52.000, 67.940],
-    ["M9", 52.000, 75.940],
-    ["M9", 84.000, 67.940],
-    ["M9", 84.000, 75.940],
-    ["M9", 92.000, 67.940],
-    ["M9", 92.000, 75.940],
-    ["M9", 124.000, 67.940],
-    ["M9", 124.000, 75.940],
-    ["M9", 132.000, 67.940],
-    ["M9", 132.000, 75.940],
-    ["M9", 4.000, 97.940],
-    ["M9", 4.000, 105.940],
-    ["M9", 12.000, 97.940],
-    ["M9", 12.000, 105.940],
-    ["M9", 44.000, 97.940],
-    ["M9", 44.000, 105.940],
-    ["M9", 52.000, 97.940],
-    ["M9", 52.000, 105.940],
-    ["M9", 84.000, 97.940],
-    ["M9", 84.000, 105.940],
-    ["M9", 92.000, 97.940],
-    ["M9", 92.000, 105.940],
-    ["M9", 124.000, 97.940],
-    ["M9", 124.000, 105.940],
-    ["M9", 132.000, 97.940],
-    ["M9", 132.000, 105.940],
-    ["M9", 4.000, 127.940],
-    ["M9", 4.000, 135.940],
-    ["M9", 12.000, 127.940],
-    ["M9", 12.000, 135.940],
-    ["M9", 44.000, 127.940],
-    ["M9", 44.000, 135.940],
-    ["M9", 52.000, 127.940],
-    ["M9", 52.000, 135.940],
-    ["M9", 84.000, 127.940],
-    ["M9", 84.000, 135.940],
-    ["M9", 92.000, 127.940],
-    ["M9", 92.000, 135.940],
-    ["M9", 124.000, 127.940],
-    ["M9", 124.000, 135.940],
-    ["M9", 132.000, 127.940],
-    ["M9", 132.000, 135.940],
-    ["M9", 4.000, 157.940],
-    ["M9", 4.000, 165.940],
-    ["M9", 12.000, 157.940],
-    ["M9", 12.000, 165.940],
-    ["M9", 44.000, 157.940],
-    ["M9", 44.000, 165.940],
-    ["M9", 52.000, 157.940],
-    ["M9", 52.000, 165.940],
-    ["M9", 84.000, 157.940],
-    ["M9", 84.000, 165.940],
-    ["M9", 92.000, 157.940],
-    ["M9", 92.000, 165.940],
-    ["M9", 124.000, 157.940],
-    ["M9", 124.000, 165.940],
-    ["M9", 132.000, 157.940],
-    ["M9", 132.000, 165.940],
-    ["M9", 4.000, 187.940],
-    ["M9", 4.000, 195.940],
-    ["M9", 12.000, 187.940],
-    ["M9", 12.000, 195.940],
-    ["M9", 44.000, 187.940],
-    ["M9", 44.000, 195.940],
-    ["M9", 52.000, 187.940],
-    ["M9", 52.000, 195.940],
-    ["M9", 84.000, 187.940],
-    ["M9", 84.000, 195.940],
-    ["M9", 92.000, 187.940],
-    ["M9", 92.000, 195.940],
-    ["M9", 124.000, 187.940],
-    ["M9", 124.000, 195.940],
-    ["M9", 132.000, 187.940],
-    ["M9", 132.000, 195.940],
-    ["M9", 4.000, 217.940],
-    ["M9", 4.000, 225.940],
-    ["M9", 12.000, 217.940],
-    ["M9", 12.000, 225.940],
-    ["M9", 44.000, 217.940],
-    ["M9", 44.000, 225.940],
-    ["M9", 52.000, 217.940],
-    ["M9", 52.000, 225.940],
-    ["M9", 84.000, 217.940],
-    ["M9", 84.000, 225.940],
-    ["M9", 92.000, 217.940],
-    ["M9", 92.000, 225.940],
-    ["M9", 124.000, 217.940],
-    ["M9", 124.000, 225.940],
-    ["M9", 132.000, 217.940],
-    ["M9", 132.000, 225.940],
-    ["M9", 4.000, 247.940],
-    ["M9", 4.000, 255.940],
-    ["M9", 12.000, 247.940],
-    ["M9", 12.000, 255.940],
-    ["M9", 44.000, 247.940],
-    ["M9", 44.000, 255.940],
-    ["M9", 52.000, 247.940],
-    ["M9", 52.000, 255.940],
-    ["M9", 84.000, 247.940],
-    ["M9", 84.000, 255.940],
-    ["M9", 92.000, 247.940],
-    ["M9", 92.000, 255.940],
-    ["M9", 124.000, 247.940],
-    ["M9", 124.000, 255.940],
-    ["M9", 132.000, 247.940],
-    ["M9", 132.000, 255.940],
-    ["M9", 4.000, 277.940],
-    ["M9", 4.000, 285.940],
-    ["M9", 12.000, 277.940],
-    ["M9", 12.000, 285.940],
-    ["M9", 44.000, 277.940],
-    ["M9", 44.000, 285.940],
-    ["M9", 52.000, 277.940],
-    ["M9", 52.000, 285.940],
-    ["M9", 84.000, 277.940],
-    ["M9", 84.000, 285.940],
-    ["M9", 92.000, 277.940],
-    ["M9", 92.000, 285.940],
-    ["M9", 124.000, 277.940],
-    ["M9", 124.000, 285.940],
-    ["M9", 132.000, 277.940],
-    ["M9", 132.000, 285.940],
-    ["M9", 4.000, 307.940],
-    ["M9", 4.000, 315.940],
-    ["M9", 12.000, 307.940],
-    ["M9", 12.000, 315.940],
-    ["M9", 44.000, 307.940],
-    ["M9", 44.000, 315.940],
-    ["M9", 52.000, 307.940],
-    ["M9", 52.000, 315.940],
-    ["M9", 84.000, 307.940],
-    ["M9", 84.000, 315.940],
-    ["M9", 92.000, 307.940],
-    ["M9", 92.000, 315.940],
-    ["M9", 124.000, 307.940],
-    ["M9", 124.000, 315.940],
-    ["M9", 132.000, 307.940],
-    ["M9", 132.000, 315.940],
-    ["M9", 4.000, 337.940],
-    ["M9", 4.000, 345.940],
-    ["M9", 12.000, 337.940],
-    ["M9", 12.000, 345.940],
-    ["M9", 44.000, 337.940],
-    ["M9", 44.000, 345.940],
-    ["M9", 52.000, 337.940],
-    ["M9", 52.000, 345.940],
-    ["M9", 84.000, 337.940],
-    ["M9", 84.000, 345.940],
-    ["M9", 92.000, 337.940],
-    ["M9", 92.000, 345.940],
-    ["M9", 124.000, 337.940],
-    ["M9", 124.000, 345.940],
-    ["M9", 132.000, 337.940],
-    ["M9", 132.000, 345.940],
-    ["M9", 4.000, 367.940],
-    ["M9", 4.000, 375.940],
-    ["M9", 12.000, 367.940],
-    ["M9", 12.000, 375.940],
-    ["M9", 44.000, 367.940],
-    ["M9", 44.000, 375.940],
-    ["M9", 52.000, 367.940],
-    ["M9", 52.000, 375.940],
-    ["M9", 84.000, 367.940],
-    ["M9", 84.000, 375.940],
-    ["M9", 92.000, 367.940],
-    ["M9", 92.000, 375.940],
-    ["M9", 124.000, 367.940],
-    ["M9", 124.000, 375.940],
-    ["M9", 132.000, 367.940],
-    ["M9", 132.000, 375.940],
-    ["M9", 4.000, 397.940],
-    ["M9", 4.000, 405.940],
-    ["M9", 12.000, 397.940],
-    ["M9", 12.000, 405.940],
-    ["M9", 44.000, 397.940],
-    ["M9", 44.000, 405.940],
-    ["M9", 52.000, 397.940],
-    ["M9", 52.000, 405.940],
-    ["M9", 84.000, 397.940],
-    ["M9", 84.000, 405.940],
-    ["M9", 92.000, 397.940],
-    ["M9", 92.000, 405.940],
-    ["M9", 124.000, 397.940],
-    ["M9", 124.000, 405.940],
-    ["M9", 132.000, 397.940],
-    ["M9", 132.000, 405.940],
-    ["M9", 4.000, 427.940],
-    ["M9", 4.000, 435.940],
-    ["M9", 12.000, 427.940],
-    ["M9", 12.000, 435.940],
-    ["M9", 44.000, 427.940],
-    ["M9", 44.000, 435.940],
-    ["M9", 52.000, 427.940],
-    ["M9", 52.000, 435.940],
-    ["M9", 84.000, 427.940],
-    ["M9", 84.000, 435.940],
-    ["M9", 92.000, 427.940],
-    ["M9", 92.000, 435.940],
-    ["M9", 124.000, 427.940],
-    ["M9", 124.000, 435.940],
-    ["M9", 132.000, 427.940],
-    ["M9", 132.000, 435.940],
+    ["M9", 28.000, 22.940],
+    ["M9", 28.000, 30.940],
+    ["M9", 36.000, 22.940],
+    ["M9", 36.000, 30.940],
+    ["M9", 68.000, 22.940],
+    ["M9", 68.000, 30.940],
+    ["M9", 76.000, 22.940],
+    ["M9", 76.000, 30.940],
+    ["M9", 108.000, 22.940],
+    ["M9", 108.000, 30.940],
+    ["M9", 116.000, 22.940],
+    ["M9", 116.000, 30.940],
+    ["M9", 148.000, 22.940],
+    ["M9", 148.000, 30.940],
+    ["M9", 156.000, 22.940],
+    ["M9", 156.000, 30.940],
+    ["M9", 28.000, 52.940],
+    ["M9", 28.000, 60.940],
+    ["M9", 36.000, 52.940],
+    ["M9", 36.000, 60.940],
+    ["M9", 68.000, 52.940],
+    ["M9", 68.000, 60.940],
+    ["M9", 76.000, 52.940],
+    ["M9", 76.000, 60.940],
+    ["M9", 108.000, 52.940],
+    ["M9", 108.000, 60.940],
+    ["M9", 116.000, 52.940],
+    ["M9", 116.000, 60.940],
+    ["M9", 148.000, 52.940],
+    ["M9", 148.000, 60.940],
+    ["M9", 156.000, 52.940],
+    ["M9", 156.000, 60.940],
+    ["M9", 28.000, 82.940],
+    ["M9", 28.000, 90.940],
+    ["M9", 36.000, 82.940],
+    ["M9", 36.000, 90.940],
+    ["M9", 68.000, 82.940],
+    ["M9", 68.000, 90.940],
+    ["M9", 76.000, 82.940],
+    ["M9", 76.000, 90.940],
+    ["M9", 108.000, 82.940],
+    ["M9", 108.000, 90.940],
+    ["M9", 116.000, 82.940],
+    ["M9", 116.000, 90.940],
+    ["M9", 148.000, 82.940],
+    ["M9", 148.000, 90.940],
+    ["M9", 156.000, 82.940],
+    ["M9", 156.000, 90.940],
+    ["M9", 28.000, 112.940],
+    ["M9", 28.000, 120.940],
+    ["M9", 36.000, 112.940],
+    ["M9", 36.000, 120.940],
+    ["M9", 68.000, 112.940],
+    ["M9", 68.000, 120.940],
+    ["M9", 76.000, 112.940],
+    ["M9", 76.000, 120.940],
+    ["M9", 108.000, 112.940],
+    ["M9", 108.000, 120.940],
+    ["M9", 116.000, 112.940],
+    ["M9", 116.000, 120.940],
+    ["M9", 148.000, 112.940],
+    ["M9", 148.000, 120.940],
+    ["M9", 156.000, 112.940],
+    ["M9", 156.000, 120.940],
+    ["M9", 28.000, 142.940],
+    ["M9", 28.000, 150.940],
+    ["M9", 36.000, 142.940],
+    ["M9", 36.000, 150.940],
+    ["M9", 68.000, 142.940],
+    ["M9", 68.000, 150.940],
+    ["M9", 76.000, 142.940],
+    ["M9", 76.000, 150.940],
+    ["M9", 108.000, 142.940],
+    ["M9", 108.000, 150.940],
+    ["M9", 116.000, 142.940],
+    ["M9", 116.000, 150.940],
+    ["M9", 148.000, 142.940],
+    ["M9", 148.000, 150.940],
+    ["M9", 156.000, 142.940],
+    ["M9", 156.000, 150.940],
+    ["M9", 28.000, 172.940],
+    ["M9", 28.000, 180.940],
+    ["M9", 36.000, 172.940],
+    ["M9", 36.000, 180.940],
+    ["M9", 68.000, 172.940],
+    ["M9", 68.000, 180.940],
+    ["M9", 76.000, 172.940],
+    ["M9", 76.000, 180.940],
+    ["M9", 108.000, 172.940],
+    ["M9", 108.000, 180.940],
+    ["M9", 116.000, 172.940],
+    ["M9", 116.000, 180.940],
+    ["M9", 148.000, 172.940],
+    ["M9", 148.000, 180.940],
+    ["M9", 156.000, 172.940],
+    ["M9", 156.000, 180.940],
+    ["M9", 28.000, 202.940],
+    ["M9", 28.000, 210.940],
+    ["M9", 36.000, 202.940],
+    ["M9", 36.000, 210.940],
+    ["M9", 68.000, 202.940],
+    ["M9", 68.000, 210.940],
+    ["M9", 76.000, 202.940],
+    ["M9", 76.000, 210.940],
+    ["M9", 108.000, 202.940],
+    ["M9", 108.000, 210.940],
+    ["M9", 116.000, 202.940],
+    ["M9", 116.000, 210.940],
+    ["M9", 148.000, 202.940],
+    ["M9", 148.000, 210.940],
+    ["M9", 156.000, 202.940],
+    ["M9", 156.000, 210.940],
+    ["M9", 28.000, 232.940],
+    ["M9", 28.000, 240.940],
+    ["M9", 36.000, 232.940],
+    ["M9", 36.000, 240.940],
+    ["M9", 68.000, 232.940],
+    ["M9", 68.000, 240.940],
+    ["M9", 76.000, 232.940],
+    ["M9", 76.000, 240.940],
+    ["M9", 108.000, 232.940],
+    ["M9", 108.000, 240.940],
+    ["M9", 116.000, 232.940],
+    ["M9", 116.000, 240.940],
+    ["M9", 148.000, 232.940],
+    ["M9", 148.000, 240.940],
+    ["M9", 156.000, 232.940],
+    ["M9", 156.000, 240.940],
+    ["M9", 28.000, 262.940],
+    ["M9", 28.000, 270.940],
+    ["M9", 36.000, 262.940],
+    ["M9", 36.000, 270.940],
+    ["M9", 68.000, 262.940],
+    ["M9", 68.000, 270.940],
+    ["M9", 76.000, 262.940],
+    ["M9", 76.000, 270.940],
+    ["M9", 108.000, 262.940],
+    ["M9", 108.000, 270.940],
+    ["M9", 116.000, 262.940],
+    ["M9", 116.000, 270.940],
+    ["M9", 148.000, 262.940],
+    ["M9", 148.000, 270.940],
+    ["M9", 156.000, 262.940],
+    ["M9", 156.000, 270.940],
+    ["M9", 28.000, 292.940],
+    ["M9", 28.000, 300.940],
+    ["M9", 36.000, 292.940],
+    ["M9", 36.000, 300.940],
+    ["M9", 68.000, 292.940],
+    ["M9", 68.000, 300.940],
+    ["M9", 76.000, 292.940],
+    ["M9", 76.000, 300.940],
+    ["M9", 108.000, 292.940],
+    ["M9", 108.000, 300.940],
+    ["M9", 116.000, 292.940],
+    ["M9", 116.000, 300.940],
+    ["M9", 148.000, 292.940],
+    ["M9", 148.000, 300.940],
+    ["M9", 156.000, 292.940],
+    ["M9", 156.000, 300.940],
+    ["M9", 28.000, 322.940],
+    ["M9", 28.000, 330.940],
+    ["M9", 36.000, 322.940],
+    ["M9", 36.000, 330.940],
+    ["M9", 68.000, 322.940],
+    ["M9", 68.000, 330.940],
+    ["M9", 76.000, 322.940],
+    ["M9", 76.000, 330.940],
+    ["M9", 108.000, 322.940],
+    ["M9", 108.000, 330.940],
+    ["M9", 116.000, 322.940],
+    ["M9", 116.000, 330.940],
+    ["M9", 148.000, 322.940],
+    ["M9", 148.000, 330.940],
+    ["M9", 156.000, 322.940],
+    ["M9", 156.000, 330.940],
+    ["M9", 28.000, 352.940],
+    ["M9", 28.000, 360.940],
+    ["M9", 36.000, 352.940],
+    ["M9", 36.000, 360.940],
+    ["M9", 68.000, 352.940],
+    ["M9", 68.000, 360.940],
+    ["M9", 76.000, 352.940],
+    ["M9", 76.000, 360.940],
+    ["M9", 108.000, 352.940],
+    ["M9", 108.000, 360.940],
+    ["M9", 116.000, 352.940],
+    ["M9", 116.000, 360.940],
+    ["M9", 148.000, 352.940],
+    ["M9", 148.000, 360.940],
+    ["M9", 156.000, 352.940],
+    ["M9", 156.000, 360.940],
+    ["M9", 28.000, 382.940],
+    ["M9", 28.000, 390.940],
+    ["M9", 36.000, 382.940],
+    ["M9", 36.000, 390.940],
+    ["M9", 68.000, 382.940],
+    ["M9", 68.000, 390.940],
+    ["M9", 76.000, 382.940],
+    ["M9", 76.000, 390.940],
+    ["M9", 108.000, 382.940],
+    ["M9", 108.000, 390.940],
+    ["M9", 116.000, 382.940],
+    ["M9", 116.000, 390.940],
+    ["M9", 148.000, 382.940],
+    ["M9", 148.000, 390.940],
+    ["M9", 156.000, 382.940],
+    ["M9", 156.000, 390.940],
+    ["M9", 28.000, 412.940],
+    ["M9", 28.000, 420.940],
+    ["M9", 36.000, 412.940],
+    ["M9", 36.000, 420.940],
+    ["M9", 68.000, 412.940],
+    ["M9", 68.000, 420.940],
+    ["M9", 76.000, 412.940],
+    ["M9", 76.000, 420.940],
+    ["M9", 108.000, 412.940],
+    ["M9", 108.000, 420.940],
+    ["M9", 116.000, 412.940],
+    ["M9", 116.000, 420.940],
+    ["M9", 148.000, 412.940],
+    ["M9", 148.000, 420.940],
+    ["M9", 156.000, 412.940],
+    ["M9", 156.000, 420.940],
 ]
