@@ -135,8 +135,20 @@ extracted parasitics at SS.
    u_engine3/out_position[1]  out_position[19]  232.4 ps  142.9 um
 
 On placed engine views the same nets read 305 ps with the pin buffers alone,
-and 138 ps once nets over 120 um were split (27 long nets, 31 repeaters). The
-figures after routing are in section 9.
+and 138 ps once nets over 120 um were split (27 long nets, 31 repeaters).
+After routing in run F1 (final database, the flow's extraction, SS) the
+worst five are listed below: each engine pin drives its buffer with 11 to 13
+ps of slew, and the net beyond reads at most 227 ps against 320 ps. The
+top's sign-off run found no slew, capacitance or fanout miss.
+
+.. code-block:: text
+
+   after (F1, 6_final, extracted, SS)   pin net    load slew   length
+   u_engine3/out_data[2]   out_data[62]   11.2 ps    227.2 ps    107.9 um
+   u_engine3/out_data[6]   out_data[66]   12.1 ps    200.0 ps    106.7 um
+   u_engine3/out_data[12]  out_data[72]   12.1 ps    199.5 ps    106.6 um
+   u_engine3/out_data[15]  out_data[75]   13.4 ps    198.3 ps    106.3 um
+   u_engine3/out_data[18]  out_data[78]   12.4 ps    168.7 ps    105.4 um
 
 Clock offset across the boundary
 ================================
@@ -156,9 +168,13 @@ registers see the same edge. The branch report of run T6 at SS is below.
 
 The row of engine pins adds the engine's own insertion delay, which the T5
 record stated in its heading but not in the row, so the 412 ps read there is
-the engines' register arrival, not their pin. The skew between the port
-registers on either side of the boundary, measured by flat timing on the
-sign-off netlists, is in ``runs/boundary.rst``.
+the engines' register arrival, not their pin. Flat timing on run F1's
+sign-off netlists puts the engine's port registers between -34.6 and +9.7 ps
+from the top's at SS and between -13.4 and +27.8 ps at FF
+(``runs/boundary.rst``). The branches are balanced at SS, and the residue
+at FF costs 151 of the top's 6,211 hold buffers on paths into the engines.
+So the present scheme is kept: a Liberty clock-tree path for the tree
+builder would give the same target that the balance loop already reaches.
 
 Scan chain balance
 ==================
