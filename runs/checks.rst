@@ -884,8 +884,24 @@ below.
    command's own shift-mode timing leaves the same flops unclocked was not
    checked.
 5. Because of point 4, the boundary report of ``scripts/flat_timing.tcl``
-   (commit ``0c4f207``) stops every shift-mode run on the placed
+   (commit ``0c4f207``) stopped every shift-mode run on the placed
    checkpoints with a FAIL line before the verdict.
+
+Points 1, 2 and 3 are settled. Points 4 and 5 are settled in the own flat
+timing by commit ``1ffe97d``, which holds ``scan_en`` at 1 on the scan
+flops' SE pins instead of the port in the shift mode: on run F1's sign-off
+netlists every boundary register is clocked and both shift runs pass. The
+shift-mode SDCs themselves are unchanged, and the sign-off command's own
+shift timing was not examined.
+
+Whole-die M4 rule
+=================
+
+``signoff/rules/m4_parity.drc`` runs through the sign-off command's ``own``
+decks at both levels. On a stream of the engine's power grid with the
+macro via landings as pdngen cut them it reported 4 items (both edges of the
+0.096 um and the 0.048 um landing); on the grid with the landings fitted it
+reported none, as it did on run F1's engine and top.
 
 Not run
 =======
