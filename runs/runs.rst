@@ -180,6 +180,26 @@ on the SRAM views are estimates, since those views are typical only.
      - 0 router; after the ECO round 11,430 routing-check markers
      - 14,034 cells at global route, die 164.7 x 443.9 um
      - c6238f8
+   * - F1
+     - det_engine
+     - clean build through GDS and whole sign-off run (SIGNOFF PASS)
+     - +17.7
+     - 0
+     - +14.7
+     - 0
+     - 0 router, 0 DRC (36 of 110 windows)
+     - 38,255 cells placed, 54.0% at the floorplan, IR drop 0.31%
+     - 03060a0
+   * - F1
+     - det_top
+     - routed, ECO stage passed through, whole sign-off run
+     - +20.3
+     - 0
+     - +22.5
+     - 0
+     - 0 router, 0 DRC
+     - 17,370 cells placed, die 73,107 um2, IR drop 1.82%
+     - 65b97ca
 
 Records
 =======
