@@ -17,16 +17,16 @@ det_engine,wire_length_um,172971
 det_top,bench_cycles,8613
 det_top,bench_latency_max_cycles,269
 det_top,bench_throughput_bits_per_cycle,8
-det_top,cell_area_um2,1961.64
-det_top,core_area_um2,69411.9
-det_top,die_area_um2,70710.1
+det_top,cell_area_um2,2238
+det_top,core_area_um2,71797.2
+det_top,die_area_um2,73107
 det_top,excepted_endpoints,632
 det_top,exceptions,15
-det_top,hold_slack_ns,0.013614
+det_top,hold_slack_ns,0.022525
 det_top,max_delays_ns,13.528
 det_top,period_ns,1.176
-det_top,power_mw,262.804
-det_top,setup_slack_ns,0.027052
-det_top,synth_cells,9390
-det_top,timed_endpoints,11070
-det_top,wire_length_um,153523
+det_top,power_mw,264.246
+det_top,setup_slack_ns,0.020294
+det_top,synth_cells,9392
+det_top,timed_endpoints,11074
+det_top,wire_length_um,157932
