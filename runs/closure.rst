@@ -98,8 +98,13 @@ gave 4 items on the first power grid and none after either fix.
 Coverage by the top's windows
 -----------------------------
 
-The windows of run F1's top drc that cover each engine's sample banks are
-listed in section 9, with the result of the whole-die rule.
+The top's drc in run F1 ran the deck on 153 windows. The sample-bank stack
+of each engine (engine x 1.08 to 15.71 um, y 36.29 to 62.02 um) is met by
+windows 28 and 55 in ``u_engine0`` and windows 72 and 86 in ``u_engine2``;
+no window met those of ``u_engine1`` and ``u_engine3``. All four rows are
+instances of the same engine cell, and the whole-die rule found no M4
+landing of even height in any of them, so the class is closed on the top's
+run. The engine's own drc met its sample banks in windows 28 and 35.
 
 Slew on engine outputs
 ======================
@@ -332,4 +337,40 @@ markers) and lvs (three M2 paths), from the ECO session's extraction
 described in section 8, and was stopped during its drc. After commit 65b97ca
 the same checkout ran ``make det_top-signoff SIGNOFF_ARGS=--record`` (third
 invocation: ECO stage, final stage, GDS and the top's sign-off) and then the
-own checks (fourth invocation).
+own checks (fourth invocation). The third invocation also streamed the
+engine's GDS again, since ``flow/stream.py`` had changed (commit 4d2977d,
+exit status only), and its top run passed 27 checks and failed levels,
+because no engine run had judged that file. A whole run of the engine on it
+and then of the top, with the bump feed points of the current floorplan
+(commit 06d6ca5), ended as below.
+
+.. code-block:: text
+
+   SIGNOFF PASS det_engine: 28 passed; not applicable: lock, frozen, antenna,
+   rebuilt, levels, faults
+   SIGNOFF PASS det_top: 28 passed; not applicable: lock, frozen, antenna,
+   rebuilt, faults, record
+
+The top's figures are setup +20.3 ps at SS, hold +22.5 ps at FF, IR drop
+2.05% (VDD) against 2.5%, power 264 mW with the engines, clock latency
+473 ps and skew 54 ps, no router or drc violation, coverage 100% and 100%,
+mutants 96.7% and 85%, and 143,375 cells over both levels. The own checks of
+the fourth invocation ended as below.
+
+.. code-block:: text
+
+   PASS flat func  slow  setup WNS 0.016 ns  hold WNS 0.024 ns
+   PASS flat func  fast  setup WNS 0.221 ns  hold WNS 0.011 ns
+   PASS flat shift slow  setup WNS 2.955 ns  hold WNS 0.040 ns
+   PASS flat shift fast  setup WNS 3.549 ns  hold WNS 0.011 ns
+   SCAN PASS det_engine: 4 chains in planned order
+   SCAN PASS det_top: 20 chains in planned order
+   XCHECK PASS: no control output or state unknown from the end of reset through 10 sectors in 2 segments
+   PASS keepout: 32.94 x 147.96 um at the north-east corner, 0 faults
+   check_floorplan: every rule passed for det_engine
+   check_floorplan: every rule passed for det_top
+   LATENCY PASS netlist   (269 cycles, 8.0000 bits per cycle)
+
+Wall time: the first invocation ran 77 minutes, the second from 15:44 to
+the stop of its top run, and the runs after it about 80 minutes; the whole
+took about four hours and twenty minutes on 8 threads beside other work.
