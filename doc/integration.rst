@@ -274,13 +274,9 @@ VSS    32, 72, 112, 152            26.94 + 30n, for n from 0 to 13    56
 The ten pads at x = 132 and 152 um above y = 296 um lie over the keep-out.
 They carry only power, like the mesh under them.
 
-Note that the static-drop analysis of run F1 took its feed points from the
-top's sign-off configuration, which still holds the lattice of the narrower
-die of run T5: VDD pads at x = 28, 68, 108 and 148 um with y = 26.94 + 30n
-(n from 0 to 13), and VSS pads at x = 8, 48, 88 and 128 um with y = 11.94 +
-30n (n from 0 to 14). Those points lie on straps of their own net on the
-F1 die too, so the drop measured in run F1 holds for that lattice. The
-lattice above is not yet analysed.
+The top's sign-off configuration takes its feed points from this lattice
+(commit 06d6ca5), and run F1's final sign-off of the top measured its drop
+there.
 
 IR-drop shares
 --------------
@@ -441,16 +437,15 @@ Setup slack, func, SS           det_top     0 ps or more        +20.3 ps      F1
 Hold slack, func, FF            det_engine  0 ps or more        +14.7 ps      F1
 Hold slack, func, FF            det_top     0 ps or more        +22.5 ps      F1
 Static IR drop, worst rail      det_engine  at most 0.5%        0.31%         F1
-Static IR drop, worst rail      det_top     at most 2.5%        1.82%         F1
+Static IR drop, worst rail      det_top     at most 2.5%        2.05%         F1
 ==============================  ==========  ==================  ============  ================
 
 The figures come from the sign-off runs of both levels in run F1, except
-the two marked with a stage, which come from the flow's reports. The
-engine's run ended in ``SIGNOFF PASS``. The top's run passed every check
-but one, levels, which found no sign-off run of the engine's own that had
-judged the engine GDS that the top instantiates. The top's utilization
-counts cells, taps and macros over the core. Timing, power and IR-drop
-figures rest on the typical-only SRAM views and are estimates.
+the two marked with a stage, which come from the flow's reports. Both runs
+ended in ``SIGNOFF PASS``. The top's IR drop was taken with the feed points
+of the current bump lattice. The top's utilization counts cells, taps and
+macros over the core. Timing, power and IR-drop figures rest on the
+typical-only SRAM views and are estimates.
 
 Not checked
 ===========
