@@ -374,3 +374,23 @@ the fourth invocation ended as below.
 Wall time: the first invocation ran 77 minutes, the second from 15:44 to
 the stop of its top run, and the runs after it about 80 minutes; the whole
 took about four hours and twenty minutes on 8 threads beside other work.
+
+Hand-off views
+--------------
+
+``make handoff HANDOFF=...`` ran from the project's checkout at commit
+c5d2566 on run F1's databases and sign-off runs, and read each view back:
+
+.. code-block:: text
+
+   OpenSTA  det_engine func netlist: 38261 instances, every loaded driver annotated at both corners, setup 17.7 ps at SS, hold 14.7 ps at FF
+   OpenSTA  det_top func netlist: 17382 instances (4 engines), every loaded driver annotated at both corners, setup 24.0 ps at SS, hold 22.5 ps at FF
+   OpenROAD det_engine abstract: 105.840 by 98.280 um, 199 signal pins as in its netlist, supply pins VSS and VDD on M6
+   OpenROAD det_top abstract: 164.700 by 443.880 um, 331 signal pins as in its netlist, supply pins VSS and VDD on M9
+   KLayout  det_top layout: 4 engines placed, each equal to gds/det_engine.gds
+   grep     no build-machine path or source command in 14 SDC, LEF and Liberty files
+
+The manifest's commit column is taken from the reflog of the checkout that
+runs ``make handoff``, so for F1, built in a clone of its own, it names the
+project checkout's commits of those hours rather than F1's.
+
