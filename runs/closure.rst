@@ -394,3 +394,15 @@ The manifest's commit column is taken from the reflog of the checkout that
 runs ``make handoff``, so for F1, built in a clone of its own, it names the
 project checkout's commits of those hours rather than F1's.
 
+Release runs
+------------
+
+``signoff run signoff/det_engine.toml --release`` from the project's
+checkout at commit e36da93 and ``signoff run signoff/det_top.toml
+--release`` at commit 91c7b33, both on run F1's databases, ended as below.
+
+.. code-block:: text
+
+   SIGNOFF PASS det_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS det_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
