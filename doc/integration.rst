@@ -316,12 +316,13 @@ The monitor is placed there by the SoC, and its wiring must enter from the
 north or the east, because the block leaves no route across its own area on
 M1 to M7.
 
-Note that the hand-off abstract blocks every layer that the block occupies
-over its whole rectangular outline, the keep-out included. An SoC floorplan
-that places the monitor in the keep-out must therefore open the keep-out's
-blockages on M1 to M7 in its copy of the abstract. The block has no rows
-and no grid below M8 there, and the keep-out check of run T5 found no signal
-port and no routed signal shape inside it.
+The hand-off abstract of ``det_top`` leaves the keep-out open on M1 to M7
+and on the threshold-voltage implants, and blocks the rest of the outline on
+those layers and the whole outline on M8 and M9, where the mesh crosses the
+keep-out. The engine's abstract blocks its whole outline on M1 to M6 and the
+implants. The block has no rows and no grid below M8 in the keep-out, and
+the keep-out check of run T5 found no signal port and no routed signal shape
+inside it.
 
 Memories and kit
 ================
@@ -362,8 +363,8 @@ Folder       Files                                   Corners and modes
 ===========  ======================================  ==============================
 ``gds``      GDS of ``det_top`` and ``det_engine``
 ``lef``      abstract of each level, every occupied
-             layer blocked over the outline (at the
-             top the keep-out too, on M1 to M7)
+             layer blocked over the outline except
+             the top's keep-out on M1 to M7
 ``lib``      timing model of each level              ``ss`` and ``ff``, func and
                                                      shift
 ``netlist``  netlist of each level, with scan, as
@@ -463,8 +464,6 @@ confirm.
   back-annotated delays was made.
 * The IR-drop analysis is static. Dynamic drop and current density
   (electromigration) were not judged.
-* The bump lattice of the F1 floorplan has not been fed to the static-drop
-  analysis (section `Bumps`_).
 * The package and bump drop beyond the feed points, and any coupling between
   the M8 and M9 mesh and the monitor in the keep-out, were not analysed.
 * The platform has no antenna rules, so no antenna check was made.

@@ -903,6 +903,23 @@ macro via landings as pdngen cut them it reported 4 items (both edges of the
 0.096 um and the 0.048 um landing); on the grid with the landings fitted it
 reported none, as it did on run F1's engine and top.
 
+Hand-off abstracts
+==================
+
+The read-back of the hand-off abstracts (``flow/handoff_lef.tcl``) now holds
+each level's obstructions to its outline: the engine's routing layers and
+implants over the whole outline, the top's M1 to M7 and implants over the
+outline less the keep-out, which must stay open, and M8 and M9 over the
+whole outline. The abstracts written by ``flow/handoff_views.tcl`` from run
+F1's final databases passed. The two abstracts of F1's first hand-off, as
+``write_abstract_lef -bloat_occupied_layers`` alone wrote them, each failed
+beside the new abstract of the other level:
+
+.. code-block:: text
+
+   handoff: the obstructions of det_engine on LVTN leave part of {0 0 105840 98280} open
+   handoff: the obstructions of det_top on LVTN reach into the keep-out {131760 295920 164700 443880}
+
 Not run
 =======
 
