@@ -259,8 +259,43 @@ The stage now runs every extraction in an OpenROAD session of its own
 copies a database without misses through unchanged (commit 65b97ca). Every
 hold repair of the top keeps the 10 ps setup margin, and the top's hold
 margin is 40 ps instead of 25 (commits 41c6150 and 33839de), because routing
-took 26 ps of hold from a path repaired to 25 ps at global route in T6. The
-repair path of the stage was not run again after the fix.
+took 26 ps of hold from a path repaired to 25 ps at global route in T6.
+
+Run X1 tried the repair path after the fix. F1's routed top
+(``6_2_detail_route.odb``) was read with the constraints and F1's
+extraction, the hold buffers on the 60 worst hold paths (124 buffers) were
+removed by ``remove_buffers`` in a scratch session, and the stage of commit
+d42d9e1 ran on the result with 4 threads. Its round is summarized below.
+
+.. code-block:: text
+
+   before  slew 0 cap 0 setup 42.1 hold -55.0
+   changed 62 cells
+   moved   0 unchanged cells
+   touched 120 nets
+   cleared 17522 routed nets
+   after   slew 0 cap 0 setup 23.4 hold 7.3
+   6_3_eco            DRC 0  run time 3948 s
+
+The repair inserted 60 hold buffers and 2 slew buffers. The router went from
+4,389 violations after its first pass to none in its fourth, and the antenna
+check found none. The final stage and the GDS were then made by the flow's
+commands, and ``signoff run signoff/det_top.toml --only
+routing,lvs,timing`` on the result passed all ten checks it ran, with F1's
+engine:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 451 s
+   PASS  routing      6 of 6 items passed, 490 s
+   figures: setup_slack_ns=0.001631 hold_slack_ns=0.007274
+   SIGNOFF PARTIAL det_top (not signed off): 10 passed
+
+The routing and lvs faults of the T6 trial and of F1's second invocation did
+not recur. Setup fell from +20.3 ps (F1's sign-off) to +1.6 ps, because the
+round routes every signal net again and not only the touched ones, so an
+ECO round costs about 20 ps of setup on this design. drc, ir and the
+other checks were not run on X1.
 
 Final runs
 ==========
