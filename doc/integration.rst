@@ -316,13 +316,13 @@ The monitor is placed there by the SoC, and its wiring must enter from the
 north or the east, because the block leaves no route across its own area on
 M1 to M7.
 
-The hand-off abstract of ``det_top`` leaves the keep-out open on M1 to M7
-and on the threshold-voltage implants, and blocks the rest of the outline on
-those layers and the whole outline on M8 and M9, where the mesh crosses the
-keep-out. The engine's abstract blocks its whole outline on M1 to M6 and the
-implants. The block has no rows and no grid below M8 in the keep-out, and
-the keep-out check of run T5 found no signal port and no routed signal shape
-inside it.
+The hand-off abstracts block every layer that each level occupies over its
+whole rectangular outline, so the top's abstract blocks the keep-out on M1
+to M7, as only the block's M8 and M9 mesh may cross it. An SoC floorplan
+that places the monitor in the keep-out must therefore open those blockages
+in its copy of the abstract. The block has no rows and no grid below M8
+there, and the keep-out check of run G1 found no signal port and no routed
+signal shape inside it.
 
 Memories and kit
 ================
@@ -355,16 +355,16 @@ Hand-off views
 ``make handoff`` collects the views below from the final databases and the
 sign-off runs of both levels, and rebuilds none of them. The slow corner
 (``ss``) is SS at 0.63 V and 100 C with maximum RC, and the fast corner
-(``ff``) is FF at 0.77 V and 0 C with minimum RC. The hand-off of the final
-runs has not been made yet.
+(``ff``) is FF at 0.77 V and 0 C with minimum RC. The views of release 1.0
+were built from the databases and sign-off runs of run G1.
 
 ===========  ======================================  ==============================
 Folder       Files                                   Corners and modes
 ===========  ======================================  ==============================
 ``gds``      GDS of ``det_top`` and ``det_engine``
 ``lef``      abstract of each level, every occupied
-             layer blocked over the outline except
-             the top's keep-out on M1 to M7
+             layer blocked over the outline (at the
+             top the keep-out too, on M1 to M7)
 ``lib``      timing model of each level              ``ss`` and ``ff``, func and
                                                      shift
 ``netlist``  netlist of each level, with scan, as
@@ -400,7 +400,7 @@ and judges them against the locked limits. The results are given below.
 ===========================  ======  ========  ============  ================
 Figure                       Bound   RTL (L1)  Synthesized   Sign-off
                                                netlists      netlists of F1
-                                               (L2)          (L5)
+                                               (L2)          and G1 (L5, G1)
 ===========================  ======  ========  ============  ================
 Worst latency (cycles)       272     269       269           269
 Throughput (bits per cycle)  7.99    8.0000    8.0000        8.0000
@@ -409,39 +409,40 @@ Throughput (bits per cycle)  7.99    8.0000    8.0000        8.0000
 The figures come from the runs named, which the run record Workload Latency
 and Throughput gives. Run L5 took the netlists with scan of both levels that
 the sign-off runs of run F1 wrote, the top's with the engine's in every
-engine row, which are the netlists that the hand-off takes. The synthesized netlists
+engine row, and run G1 repeated it on its own netlists, which are the
+netlists that the hand-off takes. The synthesized netlists
 have no scan. Netlists are simulated with zero delay.
 
 Measured figures
 ================
 
-The physical figures of the final run F1 are listed below with their plan or
-bound. Earlier runs are recorded in the run table.
+The physical figures of the final run G1, which equal those of run F1, are
+listed below with their plan or bound. Earlier runs are recorded in the run table.
 
 ==============================  ==========  ==================  ============  ================
 Figure                          Level       Plan or bound       Measured      Run
 ==============================  ==========  ==================  ============  ================
-Die area                        det_engine  at most 10,500 um2  10,402.0 um2  F1
-Die area                        det_top     at most 74,500 um2  73,107.0 um2  F1
-Utilization at placement        det_engine  54% start           54.1%         F1, placement
-Utilization with macros         det_top     none                62.1%         F1
-``clk`` insertion delay, SS     det_engine  none                237 ps        F1
+Die area                        det_engine  at most 10,500 um2  10,402.0 um2  G1
+Die area                        det_top     at most 74,500 um2  73,107.0 um2  G1
+Utilization at placement        det_engine  54% start           54.1%         G1, placement
+Utilization with macros         det_top     none                62.1%         G1
+``clk`` insertion delay, SS     det_engine  none                237 ps        G1
 (mean at registers)
-``clk`` skew at registers, SS   det_engine  none                28 ps         F1
-``clk`` insertion delay, SS     det_top     none                472.7 ps      F1
+``clk`` skew at registers, SS   det_engine  none                28 ps         G1
+``clk`` insertion delay, SS     det_top     none                472.7 ps      G1
 (mean at registers)
-``clk`` skew at registers, SS   det_top     none                54.2 ps       F1
-``hclk`` insertion delay, SS    det_top     none                100.8 ps      F1
-``hclk`` skew at registers, SS  det_top     none                10.3 ps       F1, final stage
-Setup slack, func, SS           det_engine  0 ps or more        +17.7 ps      F1
-Setup slack, func, SS           det_top     0 ps or more        +20.3 ps      F1
-Hold slack, func, FF            det_engine  0 ps or more        +14.7 ps      F1
-Hold slack, func, FF            det_top     0 ps or more        +22.5 ps      F1
-Static IR drop, worst rail      det_engine  at most 0.5%        0.31%         F1
-Static IR drop, worst rail      det_top     at most 2.5%        2.05%         F1
+``clk`` skew at registers, SS   det_top     none                54.2 ps       G1
+``hclk`` insertion delay, SS    det_top     none                100.8 ps      G1
+``hclk`` skew at registers, SS  det_top     none                10.3 ps       G1, final stage
+Setup slack, func, SS           det_engine  0 ps or more        +17.7 ps      G1
+Setup slack, func, SS           det_top     0 ps or more        +20.3 ps      G1
+Hold slack, func, FF            det_engine  0 ps or more        +14.7 ps      G1
+Hold slack, func, FF            det_top     0 ps or more        +22.5 ps      G1
+Static IR drop, worst rail      det_engine  at most 0.5%        0.31%         G1
+Static IR drop, worst rail      det_top     at most 2.5%        2.05%         G1
 ==============================  ==========  ==================  ============  ================
 
-The figures come from the sign-off runs of both levels in run F1, except
+The figures come from the sign-off runs of both levels in run G1, except
 the two marked with a stage, which come from the flow's reports. Both runs
 ended in ``SIGNOFF PASS``. The top's IR drop was taken with the feed points
 of the current bump lattice. The top's utilization counts cells, taps and

@@ -129,34 +129,18 @@ foreach design {det_engine det_top} {
             error "handoff: $design has no obstruction on $layer"
         }
     }
-
-    # The routing layers and the implants are blocked over the whole outline
-    # less the keep-out, which stays open, and the layers above them over the
-    # whole outline.
-    set keepout {}
     if {[llength [dict get $plan $design keepout]]} {
         lassign [dict get $plan $design keepout] fraction_x fraction_y
         set keepout [list [expr {round($width * $fraction_x)}] [expr {round($height * $fraction_y)}] $width $height]
+        foreach layer [dict get $plan $design layers] {
+            if {![covered [dict get $obstructions $layer] {*}$keepout]} {
+                error "handoff: the obstructions of $design on $layer leave part of the keep-out {$keepout} open"
+            }
+        }
     }
     dict for {layer boxes} $obstructions {
-        set level [[[[ord::get_db] getTech] findLayer $layer] getRoutingLevel]
-        set below [expr {$layer in [dict get $plan $design layers] || $level == 0}]
-        if {$below && [llength $keepout]} {
-            lassign $keepout kx0 ky0 kx1 ky1
-            foreach box $boxes {
-                lassign $box x0 y0 x1 y1
-                if {$x1 > $kx0 && $x0 < $kx1 && $y1 > $ky0 && $y0 < $ky1} {
-                    error "handoff: the obstructions of $design on $layer reach into the keep-out {$keepout}"
-                }
-            }
-            set parts [list [list 0 0 $width $ky0] [list 0 $ky0 $kx0 $height]]
-        } else {
-            set parts [list [list 0 0 $width $height]]
-        }
-        foreach part $parts {
-            if {![covered $boxes {*}$part]} {
-                error "handoff: the obstructions of $design on $layer leave part of {$part} open"
-            }
+        if {![covered $boxes 0 0 $width $height]} {
+            error "handoff: the obstructions of $design on $layer leave part of the outline open"
         }
     }
 
@@ -165,7 +149,7 @@ foreach design {det_engine det_top} {
         $design [expr {double($width) / $dbu}] [expr {double($height) / $dbu}] [llength $signal] \
         [join [lmap pin $supply {lindex $pin 0}] " and "] [dict get $plan $design supply] \
         [join [lsort [dict keys $obstructions]] " "] \
-        [expr {[llength $keepout] ? ", the keep-out open on [lindex [dict get $plan $design layers] 0] to [lindex [dict get $plan $design layers] end] and the implants" : ""}]]
+        [expr {[llength [dict get $plan $design keepout]] ? ", the keep-out blocked on [lindex [dict get $plan $design layers] 0] to [lindex [dict get $plan $design layers] end]" : ""}]]
 }
 
 # -----------------------------------------------------------------------------

@@ -13,37 +13,10 @@ file mkdir [file dirname $output]
 # -----------------------------------------------------------------------------
 # Abstract
 # -----------------------------------------------------------------------------
-# Rectangles of an outline less some boxes, all in microns
-proc outline_less {outline boxes} {
-    set pieces [list $outline]
-    foreach box $boxes {
-        lassign $box bx0 by0 bx1 by1
-        set left {}
-        foreach piece $pieces {
-            lassign $piece x0 y0 x1 y1
-            if {$bx1 <= $x0 || $bx0 >= $x1 || $by1 <= $y0 || $by0 >= $y1} {
-                lappend left $piece
-                continue
-            }
-            set cx0 [expr {max($bx0, $x0)}]
-            set cy0 [expr {max($by0, $y0)}]
-            set cx1 [expr {min($bx1, $x1)}]
-            set cy1 [expr {min($by1, $y1)}]
-            if {$cy0 > $y0} { lappend left [list $x0 $y0 $x1 $cy0] }
-            if {$cy1 < $y1} { lappend left [list $x0 $cy1 $x1 $y1] }
-            if {$cx0 > $x0} { lappend left [list $x0 $cy0 $cx0 $cy1] }
-            if {$cx1 < $x1} { lappend left [list $cx1 $cy0 $x1 $cy1] }
-        }
-        set pieces $left
-    }
-    return $pieces
-}
-
 # write_abstract_lef bloats each occupied layer to the extent of its shapes,
 # which left the engine's M1 to M6 open along 1 um of its north edge. Every
-# occupied layer is therefore blocked over the whole outline, less the
-# floorplan's routing obstructions on that layer (the top's keep-out on M1
-# to M7) and, on layers that route nothing, less its placement blockages.
+# occupied layer is therefore blocked over the whole outline, which at the
+# top also blocks the keep-out on M1 to M7.
 if {$view eq "lef"} {
     read_db [flow_setting HANDOFF_DB]
     write_abstract_lef -bloat_occupied_layers $output.written
@@ -51,49 +24,22 @@ if {$view eq "lef"} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set die   [$block getDieArea]
-    set outline [list 0 0 [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
-    set origin_x [$die xMin]
-    set origin_y [$die yMin]
-    proc microns {box} {
-        list [expr {double([$box xMin] - $::origin_x) / $::dbu}] [expr {double([$box yMin] - $::origin_y) / $::dbu}] \
-             [expr {double([$box xMax] - $::origin_x) / $::dbu}] [expr {double([$box yMax] - $::origin_y) / $::dbu}]
-    }
-
-    set routing_open [dict create]
-    foreach obstruction [$block getObstructions] {
-        set box [$obstruction getBBox]
-        dict lappend routing_open [[$box getTechLayer] getName] [microns $box]
-    }
-    set placement_open {}
-    foreach blockage [$block getBlockages] {
-        lappend placement_open [microns [$blockage getBBox]]
-    }
+    set outline [lmap value [list 0 0 [$die dx] [$die dy]] {
+        regsub {\.?0+$} [format %.4f [expr {double($value) / $dbu}]] {}
+    }]
 
     set channel [open $output.written]
     set lines [split [read $channel] "\n"]
     close $channel
     set written {}
     set inside 0
-    set layer ""
     foreach line $lines {
         if {[regexp {^\s*OBS\s*$} $line]} {
             set inside 1
         } elseif {$inside && [regexp {^\s*END\s*$} $line]} {
             set inside 0
-        } elseif {$inside && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
-            lappend written $line
-            set tech_layer [[ord::get_db_tech] findLayer $layer]
-            if {[dict exists $routing_open $layer]} {
-                set open [dict get $routing_open $layer]
-            } elseif {[$tech_layer getRoutingLevel] == 0} {
-                set open $placement_open
-            } else {
-                set open {}
-            }
-            foreach piece [outline_less $outline $open] {
-                set numbers [lmap value $piece {regsub {\.?0+$} [format %.4f $value] {}}]
-                lappend written "     RECT  [join $numbers { }] ;"
-            }
+        } elseif {$inside && [regexp {^\s*LAYER\s} $line]} {
+            lappend written $line "     RECT  [join $outline { }] ;"
             continue
         } elseif {$inside && [regexp {^\s*RECT\s} $line]} {
             continue

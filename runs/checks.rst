@@ -906,19 +906,20 @@ reported none, as it did on run F1's engine and top.
 Hand-off abstracts
 ==================
 
-The read-back of the hand-off abstracts (``flow/handoff_lef.tcl``) now holds
-each level's obstructions to its outline: the engine's routing layers and
-implants over the whole outline, the top's M1 to M7 and implants over the
-outline less the keep-out, which must stay open, and M8 and M9 over the
-whole outline. The abstracts written by ``flow/handoff_views.tcl`` from run
-F1's final databases passed. The two abstracts of F1's first hand-off, as
-``write_abstract_lef -bloat_occupied_layers`` alone wrote them, each failed
-beside the new abstract of the other level:
+``write_abstract_lef -bloat_occupied_layers`` bloats each occupied layer to
+the extent of its shapes, which stopped the engine's blockages 1 um short of
+its north edge. ``flow/handoff_views.tcl`` now blocks every occupied layer
+over the whole outline, and the read-back (``flow/handoff_lef.tcl``) holds
+every layer of both abstracts to the whole outline besides the top's
+keep-out on M1 to M7. The abstracts written from run F1's final databases
+passed. The engine abstract of F1's first hand-off, and a top abstract with
+the keep-out opened on M1 to M7 and the implants, each failed beside the new
+abstract of the other level:
 
 .. code-block:: text
 
-   handoff: the obstructions of det_engine on LVTN leave part of {0 0 105840 98280} open
-   handoff: the obstructions of det_top on LVTN reach into the keep-out {131760 295920 164700 443880}
+   handoff: the obstructions of det_engine on LVTN leave part of the outline open
+   handoff: the obstructions of det_top on M1 leave part of the keep-out {131760 295920 164700 443880} open
 
 Not run
 =======

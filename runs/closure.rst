@@ -1,6 +1,6 @@
-================================
-Closure Runs E8, T6 and F1
-================================
+========================================
+Closure Runs E8, T6, F1, X1 and G1
+========================================
 
 .. sectnum::
 
@@ -15,9 +15,12 @@ signoff SIGNOFF_ARGS=--record`` in a fresh clone with an empty build folder,
 in one invocation. It started at commit 68e3aec, and while the engine was in
 detailed routing its checkout was fast-forwarded to commit 33839de, which
 changes the top's flow and no input of any engine stage (the stages are
-judged by the content of their inputs). Each class of miss that run T5 left
-is taken in turn below, with its cause, its fix and its figures before and
-after.
+judged by the content of their inputs). F1 needed four invocations (section
+`Final runs`_). Run X1 tried the ECO stage's repair path on F1's routed top.
+Run G1 is the closure run: ``make signoff SIGNOFF_ARGS=--record`` in one
+invocation from a fresh clone of commit d42d9e1 with an empty build folder.
+Each class of miss that run T5 left is taken in turn below, with its cause,
+its fix and its figures before and after.
 
 Engine outline at 54%
 =====================
@@ -409,6 +412,58 @@ the fourth invocation ended as below.
 Wall time: the first invocation ran 77 minutes, the second from 15:44 to
 the stop of its top run, and the runs after it about 80 minutes; the whole
 took about four hours and twenty minutes on 8 threads beside other work.
+
+Run G1
+------
+
+Run G1 ran ``make signoff SIGNOFF_ARGS=--record`` once, in a fresh clone of
+commit d42d9e1 under ``/var/cache`` with an empty build folder, on 8 threads
+a run. From commit d42d9e1 on, ``make signoff`` runs the engine's sign-off
+beside the top's layout and the own checks three at a time. The invocation
+started at 19:14 UTC and ended at 22:37 with exit status 0, after 203
+minutes. Nothing else was changed in the clone while it ran.
+
+.. code-block:: text
+
+   SIGNOFF PASS det_engine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS det_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   PASS flat func  slow  setup WNS    0.016 ns  TNS     0.000 ns  hold WNS    0.024 ns  TNS     0.000 ns  (extracted)
+   PASS flat func  fast  setup WNS    0.221 ns  TNS     0.000 ns  hold WNS    0.011 ns  TNS     0.000 ns  (extracted)
+   PASS flat shift slow  setup WNS    2.955 ns  TNS     0.000 ns  hold WNS    0.040 ns  TNS     0.000 ns  (extracted)
+   PASS flat shift fast  setup WNS    3.549 ns  TNS     0.000 ns  hold WNS    0.011 ns  TNS     0.000 ns  (extracted)
+   SCAN PASS det_engine: 4 chains in planned order
+   SCAN PASS det_top: 20 chains in planned order
+   XCHECK PASS: no control output or state unknown from the end of reset through 10 sectors in 2 segments
+   PASS keepout_pins: 0 of 331 signal ports inside the keep-out (x from 131.76 um, y from 295.92 um)
+   PASS keepout_wires: 17704 routed signal nets, 274791 shapes, 0 inside the keep-out
+   check_floorplan: every rule passed for det_engine
+   check_floorplan: every rule passed for det_top
+   LATENCY PASS netlist
+
+The lock check is not applicable in the clone, which has no lock folder
+beside it; it runs in CI and in the release runs. The final databases of
+both levels are byte for byte those of F1, and ``runs/signoff.csv`` as G1
+wrote it equals F1's, so every figure of section `Final runs`_ stands for
+G1 too. The GDS files differ from F1's in their time stamps only, and the
+top's layout picture is identical. The ECO stage found no miss (setup
++42.1 ps, hold +12.4 ps) and passed the database through. The flat timing
+run gave a port-register skew across the boundary of -34.6 to +9.7 ps at SS
+and -13.4 to +27.8 ps at FF, with 6,211 hold buffers in the top.
+
+The stage times of G1 are listed below (start of each, UTC).
+
+==============================  ======
+Step                            Start
+==============================  ======
+Synthesis of both levels        19:14
+Engine detailed routing         19:31
+Engine sign-off, top floorplan  20:29
+Top detailed routing            20:44
+Top ECO stage                   21:29
+Top sign-off                    21:37
+Own checks                      22:14
+End                             22:37
+==============================  ======
 
 Hand-off views
 --------------
