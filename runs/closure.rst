@@ -484,6 +484,28 @@ The manifest's commit column is taken from the reflog of the checkout that
 runs ``make handoff``, so for F1, built in a clone of its own, it names the
 project checkout's commits of those hours rather than F1's.
 
+The views of release 1.0 were built by ``make handoff`` in run G1's own
+clone, fast-forwarded to commit e09f8f6 after the run, on G1's databases
+and sign-off runs. Its manifest names commit d42d9e1 for every file that G1
+wrote (GDS, netlists, SPEF, scan plans) and e09f8f6 for the views that the
+hand-off wrote (LEF, Liberty, SDC). Each view was read back as below
+(shortened).
+
+.. code-block:: text
+
+   OpenSTA  det_engine func netlist: 38261 instances, every loaded driver annotated at both corners (316 drive nothing), setup 17.7 ps at SS, hold 14.7 ps at FF, scan plan of 4 chains whose 3926 cells are all in it
+   OpenSTA  det_engine shift netlist: 38261 instances, every loaded driver annotated at both corners (316 drive nothing), setup 8989.2 ps at SS, hold 17.3 ps at FF
+   OpenSTA  det_top func netlist: 17382 instances (4 engines), every loaded driver annotated at both corners (165 drive nothing), setup 24.0 ps at SS, hold 22.5 ps at FF, scan plan of 4 chains whose 2260 cells are all in it
+   OpenSTA  det_top shift netlist: 17382 instances (4 engines), every loaded driver annotated at both corners (165 drive nothing), setup 4312.2 ps at SS, hold 17.4 ps at FF
+   OpenSTA  det_top func timing model: 331 ports linked in a wrapper, worst setup slack 542.3 ps at SS and 630.1 ps at FF
+   OpenROAD det_engine abstract: 105.840 by 98.280 um, 199 signal pins as in its netlist, supply pins VSS and VDD on M6, obstructions on LVTN LVTP M1 M2 M3 M4 M5 M6 RVTN RVTP SLVTN SLVTP
+   OpenROAD det_top abstract: 164.700 by 443.880 um, 331 signal pins as in its netlist, supply pins VSS and VDD on M9, obstructions on LVTN LVTP M1 M2 M3 M4 M5 M6 M7 M8 M9 RVTN RVTP SLVTN SLVTP, the keep-out blocked on M1 to M7
+   KLayout  det_top layout: 4 engines placed, each equal to gds/det_engine.gds (105.840 by 98.280 um, 378830 own shapes on 13 layers, 517525 instances)
+   grep     no build-machine path or source command in 14 SDC, LEF and Liberty files
+
+The top's netlist reads +24.0 ps of setup where its sign-off run reads
++20.3 ps, as in F1's hand-off.
+
 Release runs
 ------------
 
@@ -495,4 +517,19 @@ checkout at commit e36da93 and ``signoff run signoff/det_top.toml
 
    SIGNOFF PASS det_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS det_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.0 is the tag ``v1.0`` on commit e09f8f6, which holds run G1's
+design and flow (commit d42d9e1) with the hand-off scripts and records that
+followed it. ``signoff run signoff/det_engine.toml --release`` and
+``signoff run signoff/det_top.toml --release`` ran from the project's
+checkout at that commit, on run G1's databases and sign-off runs, side by
+side with 6 and 8 jobs, from 22:41 to 23:18 UTC:
+
+.. code-block:: text
+
+   SIGNOFF PASS det_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS det_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both runs include the lock check against the specification's limits and
+the record check against G1's figures (17 and 18 items).
 
