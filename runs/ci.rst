@@ -110,5 +110,14 @@ check script and the documents at that commit, not on the CI change.
 Note that the floorplan check now searches ``build/`` for the withdrawn
 macro while the function runs write into ``build/ci``. A file that is
 removed between grep's listing and its read makes the rule fail. This did
-not happen in C2 or C3. No run was made on 15 cores, and CI on the
-machine that lands the commit is the first to measure it.
+not happen in C2 or C3.
+
+Run C4 ran ``.ci/run`` in a fresh clone of commit a3d5080 (release 1.0 and
+its records) with an empty home folder and a bare environment, on 15
+cores, beside no other work. All five steps passed in 492 s.
+
+.. code-block:: text
+
+   ci: det_engine-ci passed at 492 s
+   ci: 492 s on 15 cores
+   ci: 5 passed, 0 failed
