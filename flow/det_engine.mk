@@ -147,7 +147,7 @@ ENGINE_ROUTED       := $(ENGINE_DIR)/6_2_detail_route.odb
 ENGINE_FINAL        := $(ENGINE_DIR)/6_final.odb
 ENGINE_GDS          := $(ENGINE_DIR)/6_final.gds
 
-$(eval $(call engine_tree_stage,cts,$(ENGINE_PLACED),$(ENGINE_CTS),flow/det_engine/cts.tcl,,))
+$(eval $(call engine_tree_stage,cts,$(ENGINE_PLACED),$(ENGINE_CTS),flow/det_engine/cts.tcl,flow/scan_replace.tcl flow/scan_trace.tcl,))
 $(eval $(call engine_tree_stage,repair_post_cts,$(ENGINE_CTS),$(ENGINE_CTS_REPAIRED),flow/det_engine/repair_post_cts.tcl,,$(ENGINE_REPAIR_ENV)))
 $(eval $(call engine_tree_stage,global_route,$(ENGINE_CTS_REPAIRED),$(ENGINE_GLOBAL_ROUTE),flow/det_engine/global_route.tcl,,$(ENGINE_GRT_ENV)))
 $(eval $(call engine_tree_stage,detail_route,$(ENGINE_GLOBAL_ROUTE),$(ENGINE_ROUTED),flow/det_engine/detail_route.tcl,,$(ENGINE_DRT_ENV)))

@@ -196,7 +196,7 @@ TOP_FINAL        := $(TOP_DIR)/6_final.odb
 TOP_GDS          := $(TOP_DIR)/6_final.gds
 TOP_PICTURE      := $(TOP_DIR)/reports/det_top.png
 
-$(eval $(call top_tree_stage,cts,$(TOP_PLACED),$(TOP_CTS),flow/det_top/cts.tcl,$(TOP_ENGINE_LIB)))
+$(eval $(call top_tree_stage,cts,$(TOP_PLACED),$(TOP_CTS),flow/det_top/cts.tcl,$(TOP_ENGINE_LIB) flow/scan_replace.tcl))
 $(eval $(call top_tree_stage,global_route,$(TOP_CTS),$(TOP_GLOBAL_ROUTE),flow/det_top/global_route.tcl,$(TOP_ENGINE_LIB)))
 $(eval $(call top_tree_stage,detail_route,$(TOP_GLOBAL_ROUTE),$(TOP_ROUTED),flow/det_top/detail_route.tcl,$(TOP_ENGINE_LIB)))
 $(eval $(call top_tree_stage,eco,$(TOP_ROUTED),$(TOP_ECO),flow/det_top/eco.tcl,$(TOP_ENGINE_LIB) flow/det_top/extract.tcl))

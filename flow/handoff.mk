@@ -54,8 +54,8 @@ $(HANDOFF_COPIES): $(HANDOFF_WORK)/stamps/inputs.hash
 	copy gds/det_top.gds      $(TOP_GDS)                                    "det_top GDS stream"; \
 	copy netlist/det_engine.v $(HANDOFF_SIGNOFF)/det_engine/layout/final.v  "signoff run det_engine"; \
 	copy netlist/det_top.v    $(HANDOFF_SIGNOFF)/det_top/layout/final.v     "signoff run det_top"; \
-	copy scan/det_engine.stil $(ENGINE_DIR)/reports/scan_plan.stil          "det_engine global placement"; \
-	copy scan/det_top.stil    $(TOP_DIR)/reports/scan_plan.stil             "det_top placement"; \
+	copy scan/det_engine.stil $(ENGINE_DIR)/reports/scan_plan.stil          "det_engine clock tree"; \
+	copy scan/det_top.stil    $(TOP_DIR)/reports/scan_plan.stil             "det_top clock tree"; \
 	copy kit/kit_setup.sh     flow/kit_setup.sh                             "repository"; \
 	for level in $(HANDOFF_LEVELS); do \
 	    for spef in $(HANDOFF_SIGNOFF)/$$level/parasitics/*.spef; do \

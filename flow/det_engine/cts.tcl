@@ -1,9 +1,11 @@
 # =============================================================================
 # cts.tcl
-# Engine scan enable tree and clock tree
+# Engine scan enable tree, clock tree and chains
 # =============================================================================
 
 source flow/det_engine/setup.tcl
+source flow/scan_replace.tcl
+source flow/scan_trace.tcl
 
 load_engine [flow_setting FLOW_INPUT]
 read_constraints
@@ -131,6 +133,13 @@ dict for {macro iterms} $macro_pins {
     utl::info FLW 41 [format "cts: %s clocked by %s beside %s (%.1f um away)" \
         [$macro getName] $name [$nearest getName] [expr {$best / double($dbu)}]]
 }
+
+# -----------------------------------------------------------------------------
+# Scan chains along the tree
+# -----------------------------------------------------------------------------
+scan_restitch {scan_in[0] scan_in[1] scan_in[2] scan_in[3]} \
+    {scan_out[0] scan_out[1] scan_out[2] scan_out[3]} *first_stage*
+scan_plan_write [flow_setting FLOW_REPORTS]/scan_plan.stil scan_en
 
 supply_connections
 detailed_placement

@@ -4,6 +4,7 @@
 # =============================================================================
 
 source flow/det_top/post_tree.tcl
+source flow/scan_replace.tcl
 
 load_top [flow_setting FLOW_INPUT]
 read_constraints
@@ -328,6 +329,13 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_clock_tree 5_0_tree
+
+# -----------------------------------------------------------------------------
+# Scan chains along the trees
+# -----------------------------------------------------------------------------
+scan_restitch {scan_in[16] scan_in[17] scan_in[18]} {scan_out[16] scan_out[17] scan_out[18]} *first_stage*
+scan_restitch {scan_in[19]} {scan_out[19]} *first_stage*
+scan_plan_write [flow_setting FLOW_REPORTS]/scan_plan.stil scan_en
 
 # -----------------------------------------------------------------------------
 # Repair on the built trees
