@@ -1,6 +1,6 @@
 # =============================================================================
 # checks.mk
-# Scan shift, four-state and flat timing checks
+# Scan shift, four-state, flat timing and hold buffer checks
 # =============================================================================
 
 # This file is read ahead of common.mk, so targets name their paths in full.
@@ -124,9 +124,27 @@ $(CHECKS_DIR)/keepout/$(CHECKS_SOURCE).result: $(CHECKS_DIR)/stamps/keepout_$(CH
 	grep -E '^PASS keepout_' $(@D)/$(CHECKS_SOURCE).log > $@
 
 # -----------------------------------------------------------------------------
+# Hold buffers
+# -----------------------------------------------------------------------------
+# $(call hold_count,DESIGN,DATABASE)
+define hold_count
+$(CHECKS_DIR)/stamps/hold_$1_$(CHECKS_SOURCE).hash: FORCE
+	$$(call stamp,$$@,scripts/hold_buffers.tcl $2)
+
+$(CHECKS_DIR)/hold/$1_$(CHECKS_SOURCE).result: $(CHECKS_DIR)/stamps/hold_$1_$(CHECKS_SOURCE).hash
+	@rm -f $$@
+	@mkdir -p $$(@D)
+	$$(call openroad,HOLD_DB=$2 HOLD_REPORT=$$(@D)/$1_$(CHECKS_SOURCE).rpt,1,scripts/hold_buffers.tcl,$$(@D)/$1_$(CHECKS_SOURCE).log)
+	grep -E '^HOLD_BUFFERS $1 [0-9]+$$$$' $$(@D)/$1_$(CHECKS_SOURCE).log > $$@
+endef
+
+$(eval $(call hold_count,det_engine,$(CHECKS_ENGINE_DB)))
+$(eval $(call hold_count,det_top,$(CHECKS_TOP_DB)))
+
+# -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
-.PHONY: checks-scan-engine checks-scan-top checks-xcheck checks-flat checks-keepout
+.PHONY: checks-scan-engine checks-scan-top checks-xcheck checks-flat checks-keepout checks-hold
 
 checks-scan-engine: $(CHECKS_SCAN)/det_engine/shift.pass
 	@grep -E '^(PASS|FAIL|SCAN PASS)' $(CHECKS_SCAN)/det_engine/shift.log
@@ -144,4 +162,7 @@ checks-flat: $(CHECKS_FLAT_RESULTS)
 checks-keepout: $(CHECKS_DIR)/keepout/$(CHECKS_SOURCE).result
 	@cat $<
 
-SIGNOFF_CHECKS += checks-scan-engine checks-scan-top checks-xcheck checks-flat checks-keepout
+checks-hold: $(CHECKS_DIR)/hold/det_engine_$(CHECKS_SOURCE).result $(CHECKS_DIR)/hold/det_top_$(CHECKS_SOURCE).result
+	@cat $^
+
+SIGNOFF_CHECKS += checks-scan-engine checks-scan-top checks-xcheck checks-flat checks-keepout checks-hold

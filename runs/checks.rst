@@ -921,6 +921,23 @@ abstract of the other level:
    handoff: the obstructions of det_engine on LVTN leave part of the outline open
    handoff: the obstructions of det_top on M1 leave part of the keep-out {131760 295920 164700 443880} open
 
+Hold buffer count
+=================
+
+``scripts/hold_buffers.tcl`` counts the buffers that hold repair inserted
+(``hold<N>``) and sorts each by the endpoint it serves. On run G1's final
+databases it printed ``HOLD_BUFFERS det_engine 2844`` and ``HOLD_BUFFERS
+det_top 6211``. On a copy of the engine's database in which
+``tests/cases/planted/hold_faults.tcl`` (fault ``hold_unloaded``) took the
+output of ``hold1597`` off its net, it failed with exit status 1:
+
+.. code-block:: text
+
+   FAIL hold_buffers: hold1597 (BUFx2_ASAP7_75t_R) has class unknown, its output reaches no pin
+
+It also failed on a database without a block (fault ``no_block``) and on a
+missing path. ``make checks-hold`` runs it on both final databases.
+
 Not run
 =======
 
