@@ -993,8 +993,16 @@ level, so each outline counts the scan area. After a first global placement
 the flops of one clock are split by their x position into equal chains, each
 walked upwards in rows of 5 um, and stitched from ``scan_in[c]`` to
 ``scan_out[c]``. The 3,926 flops of an engine form four chains of 981 or 982
-flops (run E7). The stitching of each level writes the chains, with every
-cell in shift order, as a STIL scan plan.
+flops (run E7).
+
+Once the clock tree is built, each chain keeps its flops and ports and is
+stitched again in a new order. Its flops are grouped by the leaf net that
+clocks them, the groups are taken nearest first from the chain's input, and
+the flops of each group nearest first. A link then crosses between leaf nets
+only where a group ends, so it sees no skew between its two flops and needs
+no hold buffer at the flow's margin. The stitching along the tree writes the
+chains, with every cell in shift order, as a STIL scan plan, and reports the
+links that cross between leaf nets in ``reports/scan_links.rpt``.
 
 The top has 20 chains, listed below. Chain 4k + c is chain c of
 ``u_engine<k>``, which the top only connects to its pins. The top's own

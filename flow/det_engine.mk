@@ -33,11 +33,12 @@ ENGINE_PIN_LAYER_V    := M5
 # Placement
 ENGINE_PLACE_DENSITY  := 0.70
 
-# Clock tree and repair after it, in ps. Routing took 9 ps of the hold
-# margin in run E8 (+10.0 ps at global route, +1.1 ps at sign-off), and hold
-# inside the engine reads a few ps worse in flat timing than alone.
+# Clock tree and repair after it, in ps. Endpoints that hold repair left
+# within 30 ps of its margin lost at most 8.6 ps of hold from global route to
+# sign-off in run G1 (99th percentile 6.5 ps), so 12 ps covers that loss and
+# the 5 ps that the repair on extracted parasitics after routing keeps.
 ENGINE_SETUP_MARGIN   := 10
-ENGINE_HOLD_MARGIN    := 20
+ENGINE_HOLD_MARGIN    := 12
 
 # Routing. The fill cells are named in LVT, and the fill step takes each one
 # in all three flavors.

@@ -47,10 +47,14 @@ TOP_BRANCH_BUFFER  := BUFx16f_ASAP7_75t_L
 TOP_GROUP_SPAN     := 80
 TOP_CLOCK_WIRE     := 60
 TOP_BALANCE_STEP   := 12
-# Routing took 26 ps of hold from a path repaired to 25 ps at global route
-# (run T6), and a hold buffer that an ECO round put on llr_ready cost that
-# port's path its setup, so hold repair keeps the setup margin.
-TOP_HOLD_MARGIN    := 40
+# Endpoints that hold repair left within 50 ps of its margin lost 5.8 ps of
+# hold from global route to sign-off at the 99th percentile in run G1, so
+# 12 ps covers them with the 5 ps that the repair on extracted parasitics
+# keeps, and that repair mends the few that lose more (scan links between
+# clock branches, chains fed from a port). A hold buffer that an ECO round
+# put on llr_ready cost that port's path its setup, so hold repair keeps the
+# setup margin.
+TOP_HOLD_MARGIN    := 12
 # Extraction read slews up to 12% above the global-route estimate (run T4)
 TOP_SLEW_MARGIN    := 15
 
