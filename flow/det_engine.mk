@@ -48,6 +48,11 @@ ENGINE_FILL_CELLS     := DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_
                          DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L \
                          FILLERxp5_ASAP7_75t_L
 
+# Repair on the routed database, against extracted parasitics. Hold inside
+# the engine reads 4 to 6 ps worse in flat timing than alone, so the last
+# repair keeps 8 ps.
+ENGINE_ECO_HOLD_MARGIN := 8
+
 # Every OpenROAD stage sees these.
 ENGINE_ENV := FLOW_DESIGN=det_engine \
               FLOW_THREADS=$(ENGINE_THREADS) \
@@ -77,6 +82,9 @@ ENGINE_GRT_ENV    := $(ENGINE_REPAIR_ENV) \
                      ENGINE_ROUTE_ADJUST=$(ENGINE_ROUTE_ADJUST)
 ENGINE_DRT_ENV    := ENGINE_ROUTE_ITERS=$(ENGINE_ROUTE_ITERS) \
                      ENGINE_FILL_CELLS="$(ENGINE_FILL_CELLS)"
+ENGINE_ECO_ENV    := $(ENGINE_DRT_ENV) \
+                     ENGINE_SETUP_MARGIN=$(ENGINE_SETUP_MARGIN) \
+                     ENGINE_ECO_HOLD_MARGIN=$(ENGINE_ECO_HOLD_MARGIN)
 
 # Inputs of every stage. The settings above enter each stamp as text, so a
 # change to a later stage's setting leaves the earlier stages alone.
@@ -145,6 +153,7 @@ ENGINE_CTS          := $(ENGINE_DIR)/5_1_cts.odb
 ENGINE_CTS_REPAIRED := $(ENGINE_DIR)/5_2_cts_repair.odb
 ENGINE_GLOBAL_ROUTE := $(ENGINE_DIR)/6_1_global_route.odb
 ENGINE_ROUTED       := $(ENGINE_DIR)/6_2_detail_route.odb
+ENGINE_ECO          := $(ENGINE_DIR)/6_3_eco.odb
 ENGINE_FINAL        := $(ENGINE_DIR)/6_final.odb
 ENGINE_GDS          := $(ENGINE_DIR)/6_final.gds
 
@@ -152,7 +161,8 @@ $(eval $(call engine_tree_stage,cts,$(ENGINE_PLACED),$(ENGINE_CTS),flow/det_engi
 $(eval $(call engine_tree_stage,repair_post_cts,$(ENGINE_CTS),$(ENGINE_CTS_REPAIRED),flow/det_engine/repair_post_cts.tcl,,$(ENGINE_REPAIR_ENV)))
 $(eval $(call engine_tree_stage,global_route,$(ENGINE_CTS_REPAIRED),$(ENGINE_GLOBAL_ROUTE),flow/det_engine/global_route.tcl,,$(ENGINE_GRT_ENV)))
 $(eval $(call engine_tree_stage,detail_route,$(ENGINE_GLOBAL_ROUTE),$(ENGINE_ROUTED),flow/det_engine/detail_route.tcl,,$(ENGINE_DRT_ENV)))
-$(eval $(call engine_tree_stage,finish,$(ENGINE_ROUTED),$(ENGINE_FINAL),flow/det_engine/finish.tcl,flow/scan_trace.tcl,$(ENGINE_DRT_ENV)))
+$(eval $(call engine_tree_stage,eco,$(ENGINE_ROUTED),$(ENGINE_ECO),flow/det_engine/eco.tcl,flow/eco.tcl flow/extract.tcl,$(ENGINE_ECO_ENV)))
+$(eval $(call engine_tree_stage,finish,$(ENGINE_ECO),$(ENGINE_FINAL),flow/det_engine/finish.tcl,flow/scan_trace.tcl,$(ENGINE_DRT_ENV)))
 
 # The DEF that finish writes beside the database is streamed with the
 # platform's layer map, each cell kept as an instance of the kit's layout.
@@ -217,8 +227,8 @@ endef
 # -----------------------------------------------------------------------------
 .PHONY: det_engine-synth det_engine-floorplan det_engine-pdn det_engine-gpl \
         det_engine-place det_engine-check det_engine-early det_engine-ci \
-        det_engine-cts det_engine-route det_engine-final det_engine-gds \
-        det_engine-views det_engine-signoff
+        det_engine-cts det_engine-route det_engine-eco det_engine-final \
+        det_engine-gds det_engine-views det_engine-signoff
 
 det_engine-synth:     $(ENGINE_NETLIST)
 det_engine-floorplan: $(ENGINE_FLOORPLAN)
@@ -227,6 +237,7 @@ det_engine-gpl:       $(ENGINE_GPL)
 det_engine-place:     $(ENGINE_PLACED)
 det_engine-cts:       $(ENGINE_CTS_REPAIRED)
 det_engine-route:     $(ENGINE_ROUTED)
+det_engine-eco:       $(ENGINE_ECO)
 det_engine-final:     $(ENGINE_FINAL)
 det_engine-gds:       $(ENGINE_GDS) $(ENGINE_IMAGE)
 det_engine-views:     $(ENGINE_VIEW_FILES)

@@ -1,0 +1,513 @@
+# =============================================================================
+# eco.tcl
+# Repair round on a routed database, both levels
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Parasitics of the routed wires
+# -----------------------------------------------------------------------------
+# Extraction in this session reordered the routed wires, and a database
+# written after it carried 15,074 routing-check markers and three broken M2
+# paths (run F1). Each extraction runs in a session of its own.
+proc eco_extract {database spef} {
+    exec env EXTRACT_DB=$database EXTRACT_SPEF=$spef KIT_DIR=[flow_setting KIT_DIR] \
+        openroad -no_init -no_splash -exit -threads [flow_setting FLOW_THREADS] \
+        flow/extract.tcl > [file rootname $spef].log 2>@1
+    foreach corner [flow_setting FLOW_CORNERS] {
+        read_spef -corner $corner $spef
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Misses and endpoint slack
+# -----------------------------------------------------------------------------
+# Slew and capacitance violations, and the worst setup (scan_en held low)
+# and hold slack in ps
+proc eco_misses {} {
+    set_case_analysis 0 [get_ports scan_en]
+    set setup [expr {round(1e12 * [sta::worst_slack_cmd max] * 10) / 10.0}]
+    unset_case_analysis [get_ports scan_en]
+    set hold [expr {round(1e12 * [sta::worst_slack_cmd min] * 10) / 10.0}]
+    return [list \
+        slew  [sta::max_slew_violation_count] \
+        cap   [sta::max_capacitance_violation_count] \
+        setup $setup \
+        hold  $hold]
+}
+
+# Database and STA names differ in their escapes, so both are compared
+# without backslashes.
+proc eco_name {name} {
+    return [string map {\\ {}} $name]
+}
+
+# Setup slack in ps of every constrained endpoint, scan_en held low
+proc eco_endpoint_slacks {} {
+    set_case_analysis 0 [get_ports scan_en]
+    sta::worst_slack_cmd max
+    set slacks [dict create]
+    foreach pin [sta::endpoints] {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && abs($slack) < 1e6} {
+            dict set slacks [eco_name [get_full_name $pin]] $slack
+        }
+    }
+    unset_case_analysis [get_ports scan_en]
+    return $slacks
+}
+
+# Endpoints whose paths can pass through one of the nets: the fanout cone
+# of the nets up to the endpoints. A clock pin on the way takes in every
+# endpoint of its cell as well as the cell's outputs.
+proc eco_fanout_endpoints {nets} {
+    set endpoints [dict create]
+    foreach pin [sta::endpoints] {
+        dict set endpoints [eco_name [get_full_name $pin]] 1
+    }
+    set found [dict create]
+    set seen  [dict create]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            if {[dict exists $seen [$net getName]]} continue
+            dict set seen [$net getName] 1
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "OUTPUT"} {
+                    dict set found [eco_name [$bterm getName]] 1
+                }
+            }
+            foreach iterm [$net getITerms] {
+                if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+                set inst [$iterm getInst]
+                set name [eco_name "[$inst getName]/[[$iterm getMTerm] getName]"]
+                if {[dict exists $endpoints $name]} {
+                    dict set found $name 1
+                    continue
+                }
+                foreach other [$inst getITerms] {
+                    set pin [eco_name "[$inst getName]/[[$other getMTerm] getName]"]
+                    if {[$iterm isClocked] && [dict exists $endpoints $pin]} {
+                        dict set found $pin 1
+                    }
+                    if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                        lappend next [$other getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return $found
+}
+
+# Worst slack over the endpoints of a set (first and second slack dicts),
+# and the largest loss between them with its endpoint
+proc eco_setup_compare {before after names} {
+    set worst_before 1e9
+    set worst_after  1e9
+    set loss 0.0
+    set where -
+    set count 0
+    foreach name $names {
+        if {![dict exists $before $name] || ![dict exists $after $name]} continue
+        set old [dict get $before $name]
+        set new [dict get $after $name]
+        set worst_before [expr {min($worst_before, $old)}]
+        set worst_after  [expr {min($worst_after, $new)}]
+        if {$old - $new > $loss} {
+            set loss  [expr {$old - $new}]
+            set where $name
+        }
+        incr count
+    }
+    return [format "%6d endpoints  worst %+7.1f -> %+7.1f ps  largest loss %5.1f ps (%s)" \
+        $count $worst_before $worst_after $loss $where]
+}
+
+# -----------------------------------------------------------------------------
+# Legalization of new and changed cells
+# -----------------------------------------------------------------------------
+# The unchanged cells are locked around the legalization, so that only the
+# changed ones move and every kept wire still meets its pins.
+proc eco_legalize {changed} {
+    set block [ord::get_db_block]
+    set changed_names [dict create]
+    foreach inst $changed {
+        dict set changed_names [$inst getName] 1
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
+# -----------------------------------------------------------------------------
+# Detailed routing of the nets without wires
+# -----------------------------------------------------------------------------
+# The router keeps the wire of every net that still has one and routes only
+# the others in its first pass. Later passes may reroute a kept net beside a
+# violation. A stop that names an untouched net (DRT-1231, a pin without an
+# access point, for example) costs that net its wire, and the router starts
+# again, at most three times. Returns the violations after each pass and the
+# nets added.
+proc eco_detail_route {drc_report touched iterations} {
+    set block  [ord::get_db_block]
+    set passes {}
+    set added  {}
+    for {set attempt 0} {1} {incr attempt} {
+        file delete -force $drc_report
+        utl::teeStringBegin
+        set failed [catch {
+            detailed_route \
+                -output_drc           $drc_report \
+                -droute_end_iter      $iterations \
+                -drc_report_iter_step 10 \
+                -verbose              1
+        } message]
+        set log [utl::teeStringEnd]
+        foreach {line count} [regexp -all -inline -line {Number of violations = ([0-9]+)} $log] {
+            lappend passes $count
+        }
+        if {!$failed} {
+            return [list $passes $added]
+        }
+
+        set culprit ""
+        foreach word [regexp -all -inline {[^\s'"(),]+} $message] {
+            set word [string trimright $word .:;]
+            foreach candidate [list $word [string map {[ \\[ ] \\]} $word]] {
+                set net [$block findNet $candidate]
+                if {$net eq "NULL"} {
+                    set iterm [$block findITerm $candidate]
+                    if {$iterm ne "NULL"} {
+                        set net [$iterm getNet]
+                    }
+                }
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    set culprit $net
+                    break
+                }
+            }
+            if {$culprit ne ""} break
+        }
+        if {$culprit eq "" || [dict exists $touched [$culprit getName]] || [$culprit getWire] eq "NULL"} {
+            error "eco: the router stopped on no untouched routed net: $message"
+        }
+        if {$attempt >= 3} {
+            error "eco: the router stopped [expr {$attempt + 1}] times, last: $message"
+        }
+        utl::warn FLW 93 "eco: router stopped on untouched net [$culprit getName], its wire is removed"
+        odb::dbWire_destroy [$culprit getWire]
+        dict set touched [$culprit getName] 1
+        lappend added [$culprit getName]
+        lappend passes stop
+    }
+}
+
+proc eco_violations {drc_report} {
+    set violations 0
+    if {[file exists $drc_report]} {
+        set channel [open $drc_report]
+        set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+        close $channel
+    }
+    return $violations
+}
+
+# -----------------------------------------------------------------------------
+# Round
+# -----------------------------------------------------------------------------
+# One repair round on the routed database of FLOW_INPUT. report_stage is the
+# level's stage report, design_repair its repair_design command, if any, and
+# settings holds setup_margin, hold_margin, fill_cells and route_iters. A
+# database without misses passes through unchanged.
+proc eco_round {report_stage design_repair settings} {
+    set block   [ord::get_db_block]
+    set input   [flow_setting FLOW_INPUT]
+    set output  [flow_setting FLOW_OUTPUT]
+    set reports [flow_setting FLOW_REPORTS]
+    set stage   [file rootname [file tail $output]]
+    set setup_margin [dict get $settings setup_margin]
+    set hold_margin  [dict get $settings hold_margin]
+    set fill_cells   [dict get $settings fill_cells]
+    set iterations   [dict get $settings route_iters]
+    set summary [open $reports/${stage}_round.txt w]
+    puts $summary "# Generated by flow/eco.tcl, times in ps, setup with scan_en at 0"
+
+    eco_extract $input [file rootname $output]_before.spef
+    set before [eco_misses]
+    puts $summary [format "%-10s %s" before $before]
+    utl::info FLW 90 "eco: misses before repair: $before"
+
+    # The stage makes the last hold repair of its level, so hold below the
+    # repair margin is a miss.
+    if {![dict get $before slew] && ![dict get $before cap] && [dict get $before setup] >= 0 &&
+        [dict get $before hold] >= $hold_margin} {
+        puts $summary "no misses, database unchanged"
+        close $summary
+        utl::info FLW 92 "eco: no misses, the routed database passes unchanged"
+        $report_stage $stage
+        file copy -force $input $output.partial
+        file rename -force $output.partial $output
+        utl::info FLW 10 "checkpoint [file tail $output] copied from [file tail $input]"
+        return
+    }
+    set slacks_before [eco_endpoint_slacks]
+
+    # -------------------------------------------------------------------------
+    # Repair
+    # -------------------------------------------------------------------------
+    # Each cell's master and place, and each net's pins, as they are before
+    set placed [dict create]
+    foreach inst [$block getInsts] {
+        dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    set pins [dict create]
+    set unrouted {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set terms {}
+        foreach iterm [$net getITerms] {
+            lappend terms "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        foreach bterm [$net getBTerms] {
+            lappend terms [$bterm getName]
+        }
+        dict set pins [$net getName] [lsort $terms]
+        if {[$net getWire] eq "NULL" && [llength $terms] > 1} {
+            lappend unrouted [$net getName]
+        }
+    }
+
+    # The fill goes first, so that new and resized cells find free sites
+    # beside their nets.
+    remove_fillers
+    global_route -start_incremental
+
+    if {[llength $design_repair]} {
+        {*}$design_repair
+    }
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+
+    # Changed cells: new, or of another master than before
+    set changed {}
+    set added_cells 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $placed $name]} {
+            lappend changed $inst
+            incr added_cells
+        } elseif {[lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        }
+    }
+    set removed_cells 0
+    dict for {name where} $placed {
+        if {[$block findInst $name] eq "NULL" && ![regexp {^(FILLER|DECAP)} [lindex $where 0]]} {
+            incr removed_cells
+        }
+    }
+    puts $summary [format "%-10s %d cells (%d new, %d of another master, %d removed)" changed \
+        [expr {[llength $changed] + $removed_cells}] $added_cells [expr {[llength $changed] - $added_cells}] $removed_cells]
+
+    eco_legalize $changed
+    set moved 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $placed $name] && [lindex [dict get $placed $name] 1] ne [$inst getLocation]} {
+            incr moved
+        }
+    }
+    puts $summary [format "%-10s %d unchanged cells" moved $moved]
+    if {$moved} {
+        close $summary
+        error "eco: $moved unchanged cells moved in legalization"
+    }
+
+    # -------------------------------------------------------------------------
+    # Touched nets
+    # -------------------------------------------------------------------------
+    # A net is touched when it is new, its pins changed, or it reaches a
+    # changed cell. Every other net keeps its wire.
+    set touched [dict create]
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            dict set touched [$net getName] 1
+        }
+    }
+    set kept_wires [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {[$net getWire] ne "NULL"} {
+            dict set kept_wires $name 1
+        }
+        if {[dict exists $touched $name]} continue
+        set terms {}
+        foreach iterm [$net getITerms] {
+            lappend terms "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        foreach bterm [$net getBTerms] {
+            lappend terms [$bterm getName]
+        }
+        if {![dict exists $pins $name] || [dict get $pins $name] ne [lsort $terms]} {
+            dict set touched $name 1
+        }
+    }
+    puts $summary [format "%-10s %d nets with new or changed pins, %d routed nets without a wire at entry" \
+        touched [dict size $touched] [llength $unrouted]]
+
+    # Incremental global routing gives the touched nets new guides. A net
+    # that it reroutes beyond them loses its wire and is listed.
+    global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
+    set lost {}
+    dict for {name _} $kept_wires {
+        set net [$block findNet $name]
+        if {![dict exists $touched $name] && [$net getWire] eq "NULL"} {
+            lappend lost $name
+        }
+    }
+    puts $summary [format "%-10s %d untouched nets rerouted by global routing %s" global [llength $lost] \
+        [lrange $lost 0 19]]
+
+    # -------------------------------------------------------------------------
+    # Routing of the touched nets
+    # -------------------------------------------------------------------------
+    set rerouted $touched
+    foreach name [concat $lost $unrouted] {
+        dict set rerouted $name 1
+    }
+    set destroyed 0
+    dict for {name _} $touched {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+    set signal 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            incr signal
+        }
+    }
+    puts $summary [format "%-10s %d nets (%d wires destroyed), %d of %d signal nets keep their wires" rerouted \
+        [dict size $rerouted] $destroyed [expr {$signal - [dict size $rerouted]}] $signal]
+
+    filler_placement $fill_cells
+    check_placement -verbose
+    supply_connections
+    check_supplies
+
+    set drc_report $reports/${stage}_route_drc.rpt
+    lassign [eco_detail_route $drc_report $rerouted $iterations] passes added
+    foreach name $added {
+        dict set rerouted $name 1
+    }
+    puts $summary [format "%-10s %d nets after router stops %s" added [llength $added] $added]
+    puts $summary [format "%-10s violations after each pass: %s" router $passes]
+    set violations [eco_violations $drc_report]
+
+    # -------------------------------------------------------------------------
+    # Antennas
+    # -------------------------------------------------------------------------
+    # A violation gets diodes and one more routing of their nets.
+    set antenna_report $reports/${stage}_antennas.rpt
+    set antennas [expr {$violations ? 0 : [check_antennas -report_file $antenna_report]}]
+    puts $summary [format "%-10s %d nets break the antenna rules" antennas $antennas]
+    if {$antennas} {
+        set existing [dict create]
+        foreach inst [$block getInsts] {
+            dict set existing [$inst getName] 1
+        }
+        remove_fillers
+        repair_antennas
+        set diodes {}
+        foreach inst [$block getInsts] {
+            if {![dict exists $existing [$inst getName]]} {
+                lappend diodes $inst
+            }
+        }
+        eco_legalize $diodes
+        set repaired [dict create]
+        foreach inst $diodes {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial]} continue
+                dict set repaired [$net getName] 1
+                dict set rerouted [$net getName] 1
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+        }
+        filler_placement $fill_cells
+        check_placement -verbose
+        supply_connections
+        check_supplies
+        lassign [eco_detail_route $drc_report $repaired $iterations] passes added
+        puts $summary [format "%-10s %d diodes, violations after each pass: %s, %d nets after router stops" \
+            antennas [llength $diodes] $passes [llength $added]]
+        set violations [eco_violations $drc_report]
+        if {!$violations} {
+            set antennas [check_antennas -report_file $antenna_report]
+            puts $summary [format "%-10s %d nets break the antenna rules after repair" antennas $antennas]
+        }
+    }
+
+    # -------------------------------------------------------------------------
+    # Misses after the round
+    # -------------------------------------------------------------------------
+    write_checkpoint [file rootname $output]_routed.odb
+    eco_extract [file rootname $output]_routed.odb [file rootname $output]_after.spef
+    set after [eco_misses]
+    set slacks_after [eco_endpoint_slacks]
+
+    # Setup of the endpoints whose paths miss every rerouted net, against the
+    # rest
+    set nets {}
+    dict for {name _} $rerouted {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            lappend nets $net
+        }
+    }
+    set reached [eco_fanout_endpoints $nets]
+    set untouched {}
+    set reached_names {}
+    dict for {name _} $slacks_after {
+        if {[dict exists $reached $name]} {
+            lappend reached_names $name
+        } else {
+            lappend untouched $name
+        }
+    }
+    puts $summary [format "%-10s untouched %s" setup [eco_setup_compare $slacks_before $slacks_after $untouched]]
+    puts $summary [format "%-10s reached   %s" setup [eco_setup_compare $slacks_before $slacks_after $reached_names]]
+    puts $summary [format "%-10s %s" after $after]
+    puts $summary [format "%-10s DRC %d  run time %d s" $stage $violations [expr {[clock seconds] - $::flow_start}]]
+    close $summary
+    utl::info FLW 91 "eco: misses after the round: $after, $violations routing violations"
+
+    if {$violations} {
+        write_checkpoint [file rootname $output]_failed.odb
+        error "eco: $violations routing violations left, see $drc_report"
+    }
+    if {$antennas} {
+        error "eco: $antennas nets break the antenna rules"
+    }
+    $report_stage $stage
+    write_checkpoint $output
+}
