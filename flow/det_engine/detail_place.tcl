@@ -9,8 +9,9 @@ load_checkpoint [flow_setting FLOW_INPUT]
 read_constraints
 routing_layers
 
+# Legalization without optimize_mirroring, which breaks ties between nets by
+# their memory addresses, so two clean runs gave some cells other orientations.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -357,8 +357,9 @@ repair_timing -hold -hold_margin [flow_setting TOP_HOLD_MARGIN] -setup_margin [f
     -max_buffer_percent 40
 estimate_parasitics -placement
 
+# Legalization without optimize_mirroring, which breaks ties between nets by
+# their memory addresses, so two clean runs gave some cells other orientations.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 

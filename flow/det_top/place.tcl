@@ -119,8 +119,9 @@ write_checkpoint $checkpoints/4_2_repair.odb
 # -----------------------------------------------------------------------------
 # Legalization
 # -----------------------------------------------------------------------------
+# Legalization without optimize_mirroring, which breaks ties between nets by
+# their memory addresses, so two clean runs gave some cells other orientations.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
