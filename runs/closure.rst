@@ -518,7 +518,7 @@ checkout at commit e36da93 and ``signoff run signoff/det_top.toml
    SIGNOFF PASS det_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS det_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-Release 1.0 is the tag ``v1.0`` on commit e09f8f6, which holds run G1's
+Release 1.0 is commit e09f8f6, which holds run G1's
 design and flow (commit d42d9e1) with the hand-off scripts and records that
 followed it. ``signoff run signoff/det_engine.toml --release`` and
 ``signoff run signoff/det_top.toml --release`` ran from the project's
