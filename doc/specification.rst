@@ -1025,3 +1025,19 @@ of the final stage of run F1 found these lengths at both levels. The longest
 chain is 982 flops, so a shift load takes 982 cycles.
 SDFH has only an inverted output, so every stage of a chain inverts, and a
 chain returns its input inverted when it holds an odd number of stages.
+
+Hold repair
+-----------
+
+Hold is repaired at both corners from the clock tree on, to a margin above
+the 8 ps hold uncertainty of the constraints. Before routing the margin is
+12 ps at both levels. Endpoints that hold repair left near its margin in
+run G1 lost at most 8.6 ps of hold from global routing to sign-off in the
+engine and 5.8 ps at the 99th percentile at the top (``runs/hold.rst``), so
+12 ps covers that loss with the margin of the last repair. The last repair
+runs on the routed database against extracted parasitics, in the ECO stage
+of each level, and routes only the nets whose pins it changed. Its margin is
+8 ps in the engine, since hold inside an engine reads 4 to 6 ps worse in
+flat timing than alone, and 5 ps at the top. Setup is repaired to a 10 ps
+margin, and hold repair inserts a buffer only where its estimate leaves that
+setup margin.
