@@ -449,6 +449,40 @@ of the current bump lattice. The top's utilization counts cells, taps and
 macros over the core. Timing, power and IR-drop figures rest on the
 typical-only SRAM views and are estimates.
 
+Releases and repeatability
+==========================
+
+Releases are named by commit. The releases so far are listed below.
+
+=======  =========  =====  ==================================================
+Release  Commit     Run    Content
+=======  =========  =====  ==================================================
+1.0      e09f8f6    G1     first sign-off at both levels, with the hand-off
+                           views of this datasheet
+1.1      not cut    none   hold buffers recovered: chains stitched again
+                           along the clock tree, a 12 ps hold margin before
+                           routing, the last hold repair on extracted
+                           parasitics in an ECO stage at each level, and no
+                           ``optimize_mirroring``
+=======  =========  =====  ==================================================
+
+Release 1.1 keeps the ports, pins, outline, floorplan, scan ports and
+chain lengths of release 1.0, and changes the order of the cells in each
+chain. A consumer of the STIL scan plans must take them from the release
+in use.
+
+A clean rebuild of release 1.0 does not repeat G1 exactly. On G1's inputs
+every stage of the top repeated byte for byte under another processor
+count, home folder, checkout path, address randomization and libm variant,
+except the place and clock-tree stages, whose last step
+(``optimize_mirroring``) broke ties by the nets' memory addresses and gave
+a few cells other orientations from one run to the next. Routing and the
+timing figures after it then differ, as in one rebuild on another machine
+(top setup +35.3 ps against G1's +20.3 ps, the same 6,211 hold buffers).
+The views of release 1.0 are those built from G1. The flow of release 1.1
+has no step known to depend on the process, at the same pinned thread
+counts, but two clean runs of it have not yet been compared.
+
 Not checked
 ===========
 

@@ -115,12 +115,16 @@ proc eco_legalize {changed} {
 # -----------------------------------------------------------------------------
 # The router keeps the wire of every net that still has one and routes only
 # the others in its first pass. Later passes may reroute a kept net beside a
-# violation. A stop that names an untouched net (DRT-1231, a pin without an
-# access point, for example) costs that net its wire, and the router starts
-# again, at most three times. Returns the violations after each pass and the
-# nets added.
+# violation. The router can stop on a pin without an access point (DRT-1231),
+# which a kept wire beside the pin can cause: run G2's engine stopped so on a
+# scan input whose own net had been touched. Each stop widens the wires that
+# are removed before the router starts again: first the untouched nets on
+# the named cell, then those on every cell within 2 um of it, and last every
+# signal wire, as the round did before. Returns the violations after each
+# pass and the nets whose wires were removed after a stop.
 proc eco_detail_route {drc_report touched iterations} {
     set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
     set passes {}
     set added  {}
     for {set attempt 0} {1} {incr attempt} {
@@ -140,35 +144,68 @@ proc eco_detail_route {drc_report touched iterations} {
         if {!$failed} {
             return [list $passes $added]
         }
-
-        set culprit ""
-        foreach word [regexp -all -inline {[^\s'"(),]+} $message] {
-            set word [string trimright $word .:;]
-            foreach candidate [list $word [string map {[ \\[ ] \\]} $word]] {
-                set net [$block findNet $candidate]
-                if {$net eq "NULL"} {
-                    set iterm [$block findITerm $candidate]
-                    if {$iterm ne "NULL"} {
-                        set net [$iterm getNet]
-                    }
-                }
-                if {$net ne "NULL" && ![$net isSpecial]} {
-                    set culprit $net
-                    break
-                }
-            }
-            if {$culprit ne ""} break
-        }
-        if {$culprit eq "" || [dict exists $touched [$culprit getName]] || [$culprit getWire] eq "NULL"} {
-            error "eco: the router stopped on no untouched routed net: $message"
-        }
         if {$attempt >= 3} {
             error "eco: the router stopped [expr {$attempt + 1}] times, last: $message"
         }
-        utl::warn FLW 93 "eco: router stopped on untouched net [$culprit getName], its wire is removed"
-        odb::dbWire_destroy [$culprit getWire]
-        dict set touched [$culprit getName] 1
-        lappend added [$culprit getName]
+
+        # The cell named in the router's error line
+        set inst "NULL"
+        foreach line [split $log "\n"] {
+            if {![regexp {\[ERROR DRT-[0-9]+\] (.*)$} $line -> text]} continue
+            foreach word [regexp -all -inline {[^\s'"(),]+} $text] {
+                set name [string trimright $word .:;]
+                set iterm [$block findITerm $name]
+                if {$iterm ne "NULL"} {
+                    set inst [$iterm getInst]
+                    break
+                }
+                set net [$block findNet $name]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    set inst [[lindex [$net getITerms] 0] getInst]
+                    break
+                }
+            }
+        }
+
+        set cells {}
+        if {$attempt == 0 && $inst ne "NULL"} {
+            set cells [list $inst]
+        } elseif {$attempt == 1 && $inst ne "NULL"} {
+            set box [$inst getBBox]
+            set reach [expr {2 * $dbu}]
+            foreach other [$block getInsts] {
+                set other_box [$other getBBox]
+                if {[$other_box xMax] >= [$box xMin] - $reach && [$other_box xMin] <= [$box xMax] + $reach &&
+                    [$other_box yMax] >= [$box yMin] - $reach && [$other_box yMin] <= [$box yMax] + $reach} {
+                    lappend cells $other
+                }
+            }
+        }
+        set nets {}
+        if {[llength $cells]} {
+            foreach cell $cells {
+                foreach iterm [$cell getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                        lappend nets $net
+                    }
+                }
+            }
+        } else {
+            foreach net [$block getNets] {
+                if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    lappend nets $net
+                }
+            }
+        }
+        set where [expr {$inst eq "NULL" ? "an unnamed pin" : [$inst getName]}]
+        utl::warn FLW 93 "eco: router stopped at $where ($message), [llength $nets] wires removed before routing again"
+        foreach net $nets {
+            if {[$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            dict set touched [$net getName] 1
+            lappend added [$net getName]
+        }
         lappend passes stop
     }
 }
@@ -190,9 +227,8 @@ proc eco_violations {drc_report} {
 # level's stage report, design_repair its repair_design command, if any, and
 # settings holds setup_margin, hold_margin, fill_cells and route_iters. A
 # database without misses passes through unchanged.
-proc eco_round {report_stage design_repair settings} {
+proc eco_round {report_stage design_repair settings {round 1} {input ""}} {
     set block   [ord::get_db_block]
-    set input   [flow_setting FLOW_INPUT]
     set output  [flow_setting FLOW_OUTPUT]
     set reports [flow_setting FLOW_REPORTS]
     set stage   [file rootname [file tail $output]]
@@ -200,10 +236,18 @@ proc eco_round {report_stage design_repair settings} {
     set hold_margin  [dict get $settings hold_margin]
     set fill_cells   [dict get $settings fill_cells]
     set iterations   [dict get $settings route_iters]
-    set summary [open $reports/${stage}_round.txt w]
-    puts $summary "# Generated by flow/eco.tcl, times in ps, setup with scan_en at 0"
+    if {$input eq ""} {
+        set input [flow_setting FLOW_INPUT]
+    }
+    if {$round == 1} {
+        set summary [open $reports/${stage}_round.txt w]
+        puts $summary "# Generated by flow/eco.tcl, times in ps, setup with scan_en at 0"
+    } else {
+        set summary [open $reports/${stage}_round.txt a]
+    }
+    puts $summary "round      $round"
 
-    set before_spef [file rootname $output]_before.spef
+    set before_spef [file rootname $output]_before_$round.spef
     eco_extract $input $before_spef
     set before [eco_misses]
     puts $summary [format "%-10s %s" before $before]
@@ -220,7 +264,7 @@ proc eco_round {report_stage design_repair settings} {
         file copy -force $input $output.partial
         file rename -force $output.partial $output
         utl::info FLW 10 "checkpoint [file tail $output] copied from [file tail $input]"
-        return
+        return $before
     }
     set paths_before [eco_setup_paths]
 
@@ -388,7 +432,7 @@ proc eco_round {report_stage design_repair settings} {
     foreach name $added {
         dict set rerouted $name 1
     }
-    puts $summary [format "%-10s %d nets after router stops %s" added [llength $added] $added]
+    puts $summary [format "%-10s %d nets after router stops %s" added [llength $added] [lrange $added 0 19]]
     puts $summary [format "%-10s violations after each pass: %s" router $passes]
     set violations [eco_violations $drc_report]
 
@@ -443,7 +487,7 @@ proc eco_round {report_stage design_repair settings} {
     # Misses after the round
     # -------------------------------------------------------------------------
     write_checkpoint [file rootname $output]_routed.odb
-    eco_extract [file rootname $output]_routed.odb [file rootname $output]_after.spef
+    eco_extract [file rootname $output]_routed.odb [file rootname $output]_after_$round.spef
     set after [eco_misses]
     set paths_after [eco_setup_paths]
 
@@ -491,6 +535,20 @@ proc eco_round {report_stage design_repair settings} {
     if {$antennas} {
         error "eco: $antennas nets break the antenna rules"
     }
+
+    # A round disturbs the paths beside its new wires too, and its new cells
+    # were repaired on estimates: on the planted top case (X2) hold ended at
+    # -1.4 ps. A miss left by a round gets another round on the routed
+    # database, at most three in all.
+    if {[dict get $after setup] < 0 || [dict get $after hold] < 0} {
+        if {$round >= 3} {
+            error "eco: misses left after $round rounds: $after"
+        }
+        utl::warn FLW 94 "eco: misses left after round $round: $after, another round follows"
+        return [eco_round $report_stage $design_repair $settings [expr {$round + 1}] \
+            [file rootname $output]_routed.odb]
+    }
     $report_stage $stage
     write_checkpoint $output
+    return $after
 }

@@ -233,6 +233,50 @@ on the SRAM views are estimates, since those views are typical only.
      - database equal to F1's, 17,370 cells placed, die 73,107 um2,
        IR drop 2.05%
      - d42d9e1
+   * - R1 to R10
+     - det_top
+     - G1's top stages rebuilt on G1's inputs under other processor
+       counts, homes, paths, randomization and libm variants
+     -
+     -
+     -
+     -
+     -
+     - place stage differs from G1 in 4 orientations, all other stages
+       equal (``repeat.rst``)
+     - d42d9e1
+   * - X2
+     - det_top
+     - G1's routed top less 124 hold buffers, incremental ECO round
+     - +49.1 before, -12.7 after (first version), see ``release.rst``
+     -
+     - +7.4
+     -
+     - 0 router
+     - 70 hold buffers, 17,493 of 17,670 signal nets kept their wires
+     - 1af0ec4
+   * - X3
+     - det_engine
+     - G1's routed engine less 46 hold buffers, incremental ECO round
+     - +17.2
+     -
+     - +8.4
+     -
+     - 0 router
+     - 35 hold buffers, 38,260 of 38,341 signal nets kept their wires,
+       untouched endpoints lost at most 2.0 ps of setup
+     - 32bbb1c
+   * - X4
+     - det_engine
+     - development engine routed with the new margins, ECO round,
+       stopped in routing to free cores
+     - +23.2 before
+     -
+     - +7.8 before
+     -
+     - not finished
+     - 1 hold buffer inserted by the round
+     - 1af0ec4
 
 Records
 =======
@@ -249,6 +293,10 @@ Record                          Runs
 ``top_route.rst``               T2, T3, T4 and T5
 ``checks.rst``                  own check scripts on planted faults
 ``closure.rst``                 E8, T6, F1, X1 and G1, class by class
+``hold.rst``                    G1's hold buffers by endpoint and cause, and
+                                the hold margin from G1's measured loss
+``repeat.rst``                  R1 to R10, the first stage that differs
+``release.rst``                 X2, X3, X4 and G2, release 1.1
 ``scan.rst``                    scan chains against the stitching plan
 ``boundary.rst``                clock skew across the engine boundary
 ``mutants.rst``                 the verdict on engine mutant 98

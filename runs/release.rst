@@ -1,0 +1,412 @@
+================================
+Release 1.1 Runs X2 to X6 and G2
+================================
+
+.. sectnum::
+
+Changes
+=======
+
+Release 1.1 keeps the function, the RTL, the outline, the floorplan and
+every limit of release 1.0 (run G1), and takes back the area and power that
+hold repair spent without need. G1's hold buffers are placed by endpoint and
+cause in ``runs/hold.rst``: at the top the 40 ps margin alone called for
+5,470 of 6,211, and in the engine the skew of scan links between leaf nets
+for 995 of 2,844. The flow changed as listed below.
+
+==========================  ===========================================  =======
+Change                      Where                                        Commit
+==========================  ===========================================  =======
+Chains stitched again       ``scan_restitch`` in ``flow/scan_replace``   e7845eb
+along the tree              ``.tcl``, called by both tree stages
+Pre-route hold margin       ``ENGINE_HOLD_MARGIN``, ``TOP_HOLD_MARGIN``  29f2991
+12 ps at both levels
+Hold buffer count           ``scripts/hold_buffers.tcl``, ``make``       ee47240
+                            ``checks-hold``
+ECO stage at both levels,   ``flow/eco.tcl``, ``flow/det_*/eco.tcl``     1af0ec4
+touched nets routed alone
+No ``optimize_mirroring``   both levels' placement and tree stages       f56dfad
+Changed nets estimated in   ``flow/eco.tcl``                             32bbb1c
+the ECO round
+==========================  ===========================================  =======
+
+Scan links along the tree
+=========================
+
+Chains were stitched at global placement, before the tree, so a link could
+join two flops on different leaf buffers or clock gates and see the skew
+between them. Each chain now keeps its flops and its ports and is stitched
+again once the tree is built. Its flops are grouped by the net on their
+clock pins, the groups are taken nearest first from the chain's input, and
+each group's flops nearest first. ``reports/scan_links.rpt`` counts the
+links that join flops on different leaf nets before and after. The engine
+of run G2 gave the figures below.
+
+==========  ===========  ======  =========  =============  ============
+Input       Output       Flops   Leaf nets  Across before  Across after
+==========  ===========  ======  =========  =============  ============
+scan_in[0]  scan_out[0]  981     104        441            103
+scan_in[1]  scan_out[1]  982     127        447            126
+scan_in[2]  scan_out[2]  981     109        468            108
+scan_in[3]  scan_out[3]  982     97         400            96
+==========  ===========  ======  =========  =============  ============
+
+A chain cannot cross fewer times than its leaf nets less one, and each
+chain reaches that bound. Chain lengths, ports and clocks are unchanged.
+The STIL plan is written again by the tree stage, and the finish stage
+traces every chain against it. On G1's placed top, the same stitching
+brought the links across leaf nets from 1,070 to 237 (chains 16 to 19).
+
+ECO round
+=========
+
+The ECO stage makes the last hold repair of each level against extracted
+parasitics, between detailed routing and the final stage. At the top it
+reads ``6_2_detail_route.odb`` and writes ``6_3_eco.odb`` as before. The
+engine now has the same stage between its detailed routing and its final
+stage. Both stage scripts (``flow/det_top/eco.tcl`` and
+``flow/det_engine/eco.tcl``) load their level and its constraints and call
+the round in ``flow/eco.tcl``. Extraction runs in an OpenROAD session of its
+own (``flow/extract.tcl``) on a database that nothing writes back.
+
+The round reads the misses of the routed database: slew and capacitance
+violations, the worst setup slack with ``scan_en`` held low, and the worst
+hold slack. A database with no slew or capacitance violation, setup of 0 or
+better and hold at or above the ECO hold margin is copied through unchanged.
+Otherwise the round repairs design rules (top only), setup at the level's
+setup margin and hold at the ECO hold margin with the setup margin kept.
+The new and changed cells are legalized with every other cell locked, and
+the stage stops if an unchanged cell has moved.
+
+A net is touched when it is new, when its pins changed, or when it reaches a
+new cell or a cell of another master. The wires of the touched nets are
+destroyed, incremental global routing gives them new guides, and the
+detailed router routes them beside the kept wires of all other nets. A
+router stop removes more kept wires and routes again, at most three times
+(section `Run G2`_ gives the order), and a round that ends with a miss is
+followed by another (section `Rounds`_). An antenna violation gets one
+``repair_antennas`` and one more routing before the stage fails. The
+settings are listed below.
+
+===========================  ======  ======  ======================================
+Setting                      Top     Engine  Use
+===========================  ======  ======  ======================================
+``*_SETUP_MARGIN`` (ps)      10      10      setup repair, and kept by hold repair
+``*_ECO_HOLD_MARGIN`` (ps)   5       8       hold repair, and the pass-through limit
+``*_ROUTE_ITERS``            64      64      last detailed-routing pass
+===========================  ======  ======  ======================================
+
+The stage writes ``reports/6_3_eco_round.txt``. It lists the misses before
+and after, the cells changed, the nets touched and rerouted, the nets added
+after a router stop, the router's violations after each pass, the antenna
+result and the run time. It also compares the setup slack of every endpoint
+before and after the round. An endpoint is untouched when neither its worst
+path before nor its worst path after passes a pin of a rerouted net.
+
+Planted cases
+=============
+
+Runs X2 (top) and X3 (engine) plant hold misses on run G1's routed
+databases (``6_2_detail_route.odb`` of each level) in the way run X1 did. A
+scratch session reads the database with its constraints and G1's
+extraction, takes the 60 worst hold paths, and removes their hold buffers
+with ``remove_buffers``. It then destroys the wire of every net that the
+removal merged, so that the planted database has no open. X1 left those
+wires open and routed every net again, which closed them as a side effect.
+The planted cases are listed below.
+
+=============================  ==================  ==================
+Planted case                   X2 (top)            X3 (engine)
+=============================  ==================  ==================
+Hold buffers removed           124                 46
+Merged nets left without wire  91                  43
+Worst hold before removal      +12.4 ps            +14.7 ps
+Worst hold after removal       -55.0 ps            -16.3 ps
+=============================  ==================  ==================
+
+The hold figures of the scratch session rest on G1's extraction and are
+stale after the removal. The stage's own extraction of the planted database
+reads -55.1 ps at the top and -23.4 ps in the engine. Each stage ran with
+4 threads on a machine shared with other runs. Pin access took 4:25
+minutes at the top here against 2:51 in X1, so the run times below are
+about 1.5 times those of a quiet machine. Every figure rests on the
+typical-only SRAM views and is an estimate.
+
+Run X3, engine
+==============
+
+The engine's round repaired every hold miss with 35 hold buffers
+(``BUFx2_ASAP7_75t_R``) in place of the 46 removed, since its margin is 8 ps
+against the 20 ps of the flow's earlier hold repair. No cell was resized or
+removed, and no unchanged cell moved. The router kept the wires of 38,260
+of the 38,341 signal nets and met no stop. Its summary is below.
+
+.. code-block:: text
+
+   before     slew 0 cap 0 setup 17.7 hold -23.4
+   changed    35 cells (35 new, 0 of another master, 0 removed)
+   moved      0 unchanged cells
+   touched    67 nets with new or changed pins, 43 routed nets without a wire at entry
+   global     0 untouched nets rerouted by global routing
+   rerouted   81 nets (0 wires destroyed), 38260 of 38341 signal nets keep their wires
+   added      0 nets after router stops
+   router     violations after each pass: 102 44 44 1 0
+   antennas   0 nets break the antenna rules
+   setup      untouched   8118 endpoints  worst   +17.7 ->   +17.2 ps  largest loss   2.0 ps (port_levels[16]$_DFF_P_/SI)
+   setup      rerouted      64 endpoints  worst  +733.7 ->  +728.3 ps  largest loss  94.7 ps (u_banks.forward_select[0]$_DFF_P_/SI)
+   after      slew 0 cap 0 setup 17.2 hold 8.4
+   6_3_eco    DRC 0  run time 4485 s
+
+Incremental global routing had already removed the wires of the touched
+nets, so the stage itself destroyed none. The summary line now counts both.
+The 81 rerouted nets are the 67 touched nets and the 43 merged nets of the
+planted case, 29 of which are among the touched ones. Of the 8,118 endpoints
+whose worst path passes no rerouted net, none lost more than 2.0 ps of setup
+and 61 lost more than 1 ps. The 64 endpoints behind rerouted nets are the
+repaired hold paths, mostly scan inputs, whose setup slack is large.
+
+A scratch comparison of the DEF before and after the round found 38,229
+untouched nets with the same wire, piece for piece, and 27 with another
+wire, 15 of them clock nets. In the clock nets the via onto a cell pin
+moved along the pin and the short wire to it followed. A few signal nets
+were rerouted over some microns, since from pass 2 on the router may
+reroute a kept net beside a violation. Their effect is inside the
+figures above, which come from the extraction after the round.
+
+The run times of the stage are listed below (minutes).
+
+==============================  =======
+Step                            Time
+==============================  =======
+Pin access                      9:52
+Pass 0 (kept wires left alone)  27:01
+Pass 1 (kept wires left alone)  24:17
+Passes 2 to 4                   4:27
+Whole stage                     74:45
+==============================  =======
+
+Run X2, top
+===========
+
+First round
+-----------
+
+The first round at the top ran the stage before two changes that follow
+from it. It repaired the planted misses with 68 hold buffers and 2 slew
+buffers, and kept the wires of 17,493 of the 17,670 signal nets. The router
+went from 309 violations after its first pass to none after its fourth,
+with no stop and no antenna violation. Setup, however, fell from +49.1 ps to
+-12.7 ps, as the stage's report shows.
+
+.. code-block:: text
+
+   before     slew 0 cap 0 setup 49.1 hold -55.1
+   changed    70 cells (70 new, 0 of another master, 0 removed)
+   touched    136 nets with new or changed pins, 91 routed nets without a wire at entry
+   router     violations after each pass: 309 122 110 0
+   after      slew 0 cap 0 setup -12.7 hold 7.4
+   6_3_eco    DRC 0  run time 5355 s
+
+The failing path runs from ``llr_ready`` to ``u_output_stage.data[3]``
+through two of the new hold buffers, the same path on which run X1 missed
+setup by 0.6 ps:
+
+.. code-block:: text
+
+     1    3.9   21.1    8.8 1084.5 ^ llr_ready (in)
+     1    5.8   50.4   45.4 1129.9 ^ hold7485/Y (BUFx2_ASAP7_75t_R)
+     1    3.7   11.6   31.8 1161.7 ^ wire912/Y (BUFx12f_ASAP7_75t_L)
+     2    5.2   45.8   43.1 1204.8 ^ hold7486/Y (BUFx2_ASAP7_75t_R)
+                             -12.7   slack (VIOLATED)
+
+The hold repair keeps the 10 ps setup margin, but it judged these nets
+without parasitics. A net that the resizer changes loses its extracted
+values, and with no estimate in the session it falls back to wire-load
+models (``[WARNING EST-0027] no estimated parasitics. Using wire load
+models.``). ``llr_ready`` crosses the top from the east edge to the output
+stage through a repeater, so the split wire was far slower once routed.
+The round now estimates placement parasitics and reads the extraction again
+just before the repair, so every routed net keeps its extracted values and
+only the changed nets are estimated. The first try of this order, in the
+engine, placed the estimate before the fill was removed, and the resizer
+stopped with ``[ERROR EST-0104] inconsistent parasitics state``. The
+estimate therefore comes after the fill is removed, with no edit between it
+and the repair.
+
+The first version also judged untouched setup by the fanout cone of the
+rerouted nets. That cone took in 5,520 of the 5,540 constrained endpoints,
+so the stage now takes the worst path of each endpoint before and after the
+round instead. The same measure, taken on this round
+by a scratch session, is below.
+
+.. code-block:: text
+
+   setup untouched: 5378 endpoints, worst +49.1 -> +41.4 ps, largest loss 8.6 ps, losses over 5 ps 226
+   setup rerouted: 162 endpoints, worst +79.6 -> -12.7 ps
+
+The untouched endpoints that lost most are the lane registers behind
+``smp_valid``. Its wire and pins did not change, but its capacitance rose
+from 10.3 to 11.9 fF, and the port's delay from 30.1 to 34.8 ps, from a new
+wire routed beside it. The DEF comparison found 17,427 untouched nets with
+the same wire and 46 with another, 37 of them clock nets, whose pin vias had
+moved along their pins.
+
+Second round
+------------
+
+The second round ran the stage as it now stands. With placement estimates
+for the changed nets, the hold repair needed 35 hold buffers instead of 68,
+and setup held. Its summary is below.
+
+.. code-block:: text
+
+   before     slew 0 cap 0 setup 49.1 hold -55.1
+   changed    37 cells (37 new, 0 of another master, 0 removed)
+   moved      0 unchanged cells
+   touched    73 nets with new or changed pins, 91 routed nets without a wire at entry
+   global     0 untouched nets rerouted by global routing
+   rerouted   131 nets (3 wires removed by global routing, 0 here), 17506 of 17637 signal nets keep their wires
+   added      0 nets after router stops
+   router     violations after each pass: 332 121 111 1 0
+   antennas   0 nets break the antenna rules
+   setup      untouched   5386 endpoints  worst   +49.1 ->   +41.3 ps  largest loss   8.8 ps (u_input_stage.skid_data[76]$_DFFE_PP_/D)
+   setup      rerouted     154 endpoints  worst   +79.6 ->   +60.8 ps  largest loss  76.9 ps (u_config.u_request_sync.first_stage$_DFF_P_/SI)
+   after      slew 0 cap 0 setup 41.3 hold -1.4
+   6_3_eco    DRC 0  run time 3631 s
+
+Most touched nets had no wire to remove, since they are the merged nets of
+the planted case or new nets of the hold buffers. The untouched endpoints
+lost at most 8.8 ps, again at the lane registers behind the ``smp_*``
+ports. One hold miss is left, on the scan input of ``u_config.u_slave``
+through one new hold buffer:
+
+.. code-block:: text
+
+     1    3.2    9.2    3.2   60.9 v scan_in[19] (in)
+     1    3.7   13.8   16.6   77.5 v hold7455/Y (BUFx2_ASAP7_75t_R)
+                15.0    2.1   79.6 v u_config.u_slave.taps[13]$_SDFFE_PN0P_/SI (SDFHx1_ASAP7_75t_L)
+                              -1.4   slack (VIOLATED)
+
+The repair left this path at its 5 ps margin on the placement estimate, and
+the routed wires came out 6.4 ps faster. Every other hold endpoint is at
++3.7 ps or better. The top's ECO hold margin of 5 ps is therefore too small
+for one round on this design, while the engine's 8 ps held in run X3.
+
+Comparison
+----------
+
+The three runs on the top are compared below. X1 cleared every signal wire
+before routing, and X2 routed only the touched nets beside the kept wires.
+
+================================  ===============  ===============  ===============
+Figure                            X1               X2, first        X2, second
+================================  ===============  ===============  ===============
+Hold before (ps)                  -55.0            -55.1            -55.1
+Hold buffers added                60               68               35
+Nets rerouted                     all (17,522)     177              131
+Router violations after pass 0    4,389            309              332
+Passes to no violation            4                4                5
+Detailed routing (min)            not recorded     80.5             53.0
+Whole stage (s)                   3,948            5,355            3,631
+Setup after (ps)                  +23.4            -12.7            +41.3
+Worst untouched setup (ps)        not measured     +49.1 to +41.4   +49.1 to +41.3
+Hold after (ps)                   +7.3             +7.4             -1.4
+Antenna violations                0                0                0
+================================  ===============  ===============  ===============
+
+X1 started from F1's routed top, which G1 rebuilt byte for byte, but left
+the merged nets open. X2's first round ran on a busier machine (pin access
+4:25 against 3:36 in the second). Passes 0 and 1 of the incremental router
+each sweep the whole die and take about as long as a pass of a full route
+(25 and 23 minutes at the top, 27 and 24 in the engine), so the round is no
+faster than X1's, although its first pass leaves fewer than a tenth of
+X1's violations. Setup fell by 7.8 ps in the second round against 18.7 ps
+in X1 (X1 started at +42.1 ps, since its merged nets kept their open
+wires).
+
+Run X4, engine in the flow
+==========================
+
+Run X4 ran the engine's ECO stage of commit 1af0ec4 on a development build
+of the engine with the new stitching and margins, routed by the flow
+(``optimize_mirroring`` still in place). The routed engine had +23.2 ps of
+setup and +7.8 ps of hold against extracted parasitics, so the round
+repaired one endpoint below its 8 ps margin. The first try of that commit
+stopped in the hold repair:
+
+.. code-block:: text
+
+   [INFO FLW-0090] eco: misses before repair: slew 0 cap 0 setup 23.2 hold 7.8
+   [ERROR EST-0104] inconsistent parasitics state
+
+A second try with commit 32bbb1c inserted one hold buffer and was stopped
+by hand during routing, to free cores for run G2.
+
+Run G2
+======
+
+Run G2 is ``make signoff SIGNOFF_ARGS=--record`` in one invocation from a
+fresh clone with an empty build folder, 8 threads a run. A first start at
+commit f56dfad was stopped by hand after 45 minutes, in the engine's
+detailed routing, because run X4 had just shown that the engine's ECO round
+of that commit stopped with ``EST-0104``. G2 then started again at commit
+32bbb1c at 05:42 UTC. The engine's stages gave the figures below.
+
+==========================  ===================  ==========================
+Stage                       Hold buffers added   Worst slack, setup and hold
+==========================  ===================  ==========================
+Tree (``5_2_cts_repair``)   1,086                +15.9 and +12.0 ps
+Global route                13                   +11.0 and +12.0 ps
+Detailed route              none                 +26.4 and +6.3 ps
+                                                 (extracted, ECO stage)
+ECO round                   1                    not finished
+==========================  ===================  ==========================
+
+``scripts/hold_buffers.tcl`` on G2's routed engine
+(``6_2_detail_route.odb``) and on G1's final engine gives the classes
+below.
+
+=================  ==============  ==============
+Class              G1, final       G2, routed
+=================  ==============  ==============
+scan link          1,301           94
+scan and logic     507             25
+flop data          826             760
+SRAM pin           114             123
+gate input         96              97
+total              2,844           1,099
+area               207.4 um2       80.1 um2
+=================  ==============  ==============
+
+The scan links account for most of the change: 1,808 buffers served a scan
+input in G1 and 119 do in G2. The flop data class is nearly unchanged,
+since 728 of its buffers in G1 sat on the input registers behind the west
+ports, whose minimum input delay is 0 ps, and the lower margin saved only
+part of them.
+
+The ECO round repaired the one endpoint below its 8 ps margin and then
+stopped in the router's second pass, at 07:45 UTC, after 2 hours 3
+minutes:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_llr.tail_stage6\[13\]\[5\]$_DFF_P_/SI does not have access point
+   Error: eco.tcl, 27 eco: the router stopped on no untouched routed net: DRT-1231
+
+The round looked for a net name in the Tcl error message, which holds only
+the message number, and the pin's own net had been touched, so no wire was
+removed and the stage failed. G2 therefore did not reach the top, and
+release 1.1 has no clean run yet. The round now reads the router's error
+line from its log and, on each stop, removes more kept wires before it
+routes again: the untouched nets on the named cell, then those on every cell
+within 2 um, and last every signal wire, as the round of release 1.0 did.
+
+Rounds
+======
+
+The second round of run X2 left one hold miss of -1.4 ps, where the routed
+wire came out 6.4 ps faster than the estimate that the repair used. A round
+that ends with a setup or hold miss is now followed by another round on its
+own routed database, with its own extraction, at most three rounds in all,
+and a miss after the third stops the stage. Each round appends its lines to
+``reports/6_3_eco_round.txt``.
