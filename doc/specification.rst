@@ -1036,7 +1036,9 @@ run G1 lost at most 8.6 ps of hold from global routing to sign-off in the
 engine and 5.8 ps at the 99th percentile at the top (``runs/hold.rst``), so
 12 ps covers that loss with the margin of the last repair. The last repair
 runs on the routed database against extracted parasitics, in the ECO stage
-of each level, and routes only the nets whose pins it changed. Its margin is
+of each level, and keeps the wires of every net whose pins it did not
+change, although the router may rewire a few of them beside its new wires.
+A round that leaves a miss is followed by another. Its margin is
 8 ps in the engine, since hold inside an engine reads 4 to 6 ps worse in
 flat timing than alone, and 5 ps at the top. Setup is repaired to a 10 ps
 margin, and hold repair inserts a buffer only where its estimate leaves that

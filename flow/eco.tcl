@@ -302,9 +302,9 @@ proc eco_round {report_stage design_repair settings {round 1} {input ""}} {
     # resizer then timed them with wire-load models and put two hold buffers
     # on the long llr_ready wire at 23 ps of setup beyond its margin (run X2).
     # Placement estimates stand in for them. The extraction is read again
-    # after the estimate, so every routed net keeps its extracted values, and
-    # no edit may come between the two, since the resizer stops on a net
-    # changed since the estimate (EST-0104).
+    # after the estimate, so every routed net keeps its extracted values. The
+    # fill is removed before the estimate, because removing it afterwards
+    # stopped the resizer (EST-0104, inconsistent parasitics state, run X3).
     estimate_parasitics -placement
     eco_read_spef $before_spef
 
@@ -364,12 +364,12 @@ proc eco_round {report_stage design_repair settings {round 1} {input ""}} {
             dict set touched [$net getName] 1
         }
     }
-    set kept_wires [dict create]
+    set wires [dict create]
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
         set name [$net getName]
         if {[$net getWire] ne "NULL"} {
-            dict set kept_wires $name 1
+            dict set wires $name 1
         }
         if {[dict exists $touched $name]} continue
         set terms {}
@@ -386,13 +386,18 @@ proc eco_round {report_stage design_repair settings {round 1} {input ""}} {
     puts $summary [format "%-10s %d nets with new or changed pins, %d routed nets without a wire at entry" \
         touched [dict size $touched] [llength $unrouted]]
 
-    # Incremental global routing gives the touched nets new guides. A net
-    # that it reroutes beyond them loses its wire and is listed.
+    # Incremental global routing gives the touched nets new guides and
+    # removes their wires. A net that it reroutes beyond them loses its wire
+    # too and is listed.
     global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
     set lost {}
-    dict for {name _} $kept_wires {
+    set removed 0
+    dict for {name _} $wires {
         set net [$block findNet $name]
-        if {![dict exists $touched $name] && [$net getWire] eq "NULL"} {
+        if {[$net getWire] ne "NULL"} continue
+        if {[dict exists $touched $name]} {
+            incr removed
+        } else {
             lappend lost $name
         }
     }
@@ -419,8 +424,8 @@ proc eco_round {report_stage design_repair settings {round 1} {input ""}} {
             incr signal
         }
     }
-    puts $summary [format "%-10s %d nets (%d wires destroyed), %d of %d signal nets keep their wires" rerouted \
-        [dict size $rerouted] $destroyed [expr {$signal - [dict size $rerouted]}] $signal]
+    puts $summary [format "%-10s %d nets (%d wires removed by global routing, %d here), %d of %d signal nets keep their wires" \
+        rerouted [dict size $rerouted] $removed $destroyed [expr {$signal - [dict size $rerouted]}] $signal]
 
     filler_placement $fill_cells
     check_placement -verbose

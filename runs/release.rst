@@ -75,6 +75,8 @@ hold slack. A database with no slew or capacitance violation, setup of 0 or
 better and hold at or above the ECO hold margin is copied through unchanged.
 Otherwise the round repairs design rules (top only), setup at the level's
 setup margin and hold at the ECO hold margin with the setup margin kept.
+The repair times every routed net on its extraction and every net that it
+changes on a placement estimate.
 The new and changed cells are legalized with every other cell locked, and
 the stage stops if an unchanged cell has moved.
 
@@ -88,13 +90,13 @@ followed by another (section `Rounds`_). An antenna violation gets one
 ``repair_antennas`` and one more routing before the stage fails. The
 settings are listed below.
 
-===========================  ======  ======  ======================================
+===========================  ======  ======  =======================================
 Setting                      Top     Engine  Use
-===========================  ======  ======  ======================================
+===========================  ======  ======  =======================================
 ``*_SETUP_MARGIN`` (ps)      10      10      setup repair, and kept by hold repair
 ``*_ECO_HOLD_MARGIN`` (ps)   5       8       hold repair, and the pass-through limit
 ``*_ROUTE_ITERS``            64      64      last detailed-routing pass
-===========================  ======  ======  ======================================
+===========================  ======  ======  =======================================
 
 The stage writes ``reports/6_3_eco_round.txt``. It lists the misses before
 and after, the cells changed, the nets touched and rerouted, the nets added
@@ -127,63 +129,10 @@ Worst hold after removal       -55.0 ps            -16.3 ps
 The hold figures of the scratch session rest on G1's extraction and are
 stale after the removal. The stage's own extraction of the planted database
 reads -55.1 ps at the top and -23.4 ps in the engine. Each stage ran with
-4 threads on a machine shared with other runs. Pin access took 4:25
-minutes at the top here against 2:51 in X1, so the run times below are
-about 1.5 times those of a quiet machine. Every figure rests on the
-typical-only SRAM views and is an estimate.
-
-Run X3, engine
-==============
-
-The engine's round repaired every hold miss with 35 hold buffers
-(``BUFx2_ASAP7_75t_R``) in place of the 46 removed, since its margin is 8 ps
-against the 20 ps of the flow's earlier hold repair. No cell was resized or
-removed, and no unchanged cell moved. The router kept the wires of 38,260
-of the 38,341 signal nets and met no stop. Its summary is below.
-
-.. code-block:: text
-
-   before     slew 0 cap 0 setup 17.7 hold -23.4
-   changed    35 cells (35 new, 0 of another master, 0 removed)
-   moved      0 unchanged cells
-   touched    67 nets with new or changed pins, 43 routed nets without a wire at entry
-   global     0 untouched nets rerouted by global routing
-   rerouted   81 nets (0 wires destroyed), 38260 of 38341 signal nets keep their wires
-   added      0 nets after router stops
-   router     violations after each pass: 102 44 44 1 0
-   antennas   0 nets break the antenna rules
-   setup      untouched   8118 endpoints  worst   +17.7 ->   +17.2 ps  largest loss   2.0 ps (port_levels[16]$_DFF_P_/SI)
-   setup      rerouted      64 endpoints  worst  +733.7 ->  +728.3 ps  largest loss  94.7 ps (u_banks.forward_select[0]$_DFF_P_/SI)
-   after      slew 0 cap 0 setup 17.2 hold 8.4
-   6_3_eco    DRC 0  run time 4485 s
-
-Incremental global routing had already removed the wires of the touched
-nets, so the stage itself destroyed none. The summary line now counts both.
-The 81 rerouted nets are the 67 touched nets and the 43 merged nets of the
-planted case, 29 of which are among the touched ones. Of the 8,118 endpoints
-whose worst path passes no rerouted net, none lost more than 2.0 ps of setup
-and 61 lost more than 1 ps. The 64 endpoints behind rerouted nets are the
-repaired hold paths, mostly scan inputs, whose setup slack is large.
-
-A scratch comparison of the DEF before and after the round found 38,229
-untouched nets with the same wire, piece for piece, and 27 with another
-wire, 15 of them clock nets. In the clock nets the via onto a cell pin
-moved along the pin and the short wire to it followed. A few signal nets
-were rerouted over some microns, since from pass 2 on the router may
-reroute a kept net beside a violation. Their effect is inside the
-figures above, which come from the extraction after the round.
-
-The run times of the stage are listed below (minutes).
-
-==============================  =======
-Step                            Time
-==============================  =======
-Pin access                      9:52
-Pass 0 (kept wires left alone)  27:01
-Pass 1 (kept wires left alone)  24:17
-Passes 2 to 4                   4:27
-Whole stage                     74:45
-==============================  =======
+4 threads on a machine shared with other runs, so its run time varies with
+the load: pin access at the top took 4:25 minutes in the first X2 round,
+3:36 in the second and 2:51 in X1. Every figure rests on the typical-only
+SRAM views and is an estimate.
 
 Run X2, top
 ===========
@@ -236,8 +185,8 @@ and the repair.
 The first version also judged untouched setup by the fanout cone of the
 rerouted nets. That cone took in 5,520 of the 5,540 constrained endpoints,
 so the stage now takes the worst path of each endpoint before and after the
-round instead. The same measure, taken on this round
-by a scratch session, is below.
+round instead. The same measure, taken on this round by a scratch session,
+is below.
 
 .. code-block:: text
 
@@ -292,6 +241,11 @@ the routed wires came out 6.4 ps faster. Every other hold endpoint is at
 +3.7 ps or better. The top's ECO hold margin of 5 ps is therefore too small
 for one round on this design, while the engine's 8 ps held in run X3.
 
+The scratch DEF comparison found 17,440 untouched nets with the same wire
+and the same 46 with another wire as in the first round, 37 of them clock
+nets. Since the same nets changed in both rounds, the change does not follow
+the new cells.
+
 Comparison
 ----------
 
@@ -315,14 +269,134 @@ Antenna violations                0                0                0
 ================================  ===============  ===============  ===============
 
 X1 started from F1's routed top, which G1 rebuilt byte for byte, but left
-the merged nets open. X2's first round ran on a busier machine (pin access
-4:25 against 3:36 in the second). Passes 0 and 1 of the incremental router
+the merged nets open. X2's first round ran on a busier machine than the
+second. Passes 0 and 1 of the incremental router
 each sweep the whole die and take about as long as a pass of a full route
 (25 and 23 minutes at the top, 27 and 24 in the engine), so the round is no
 faster than X1's, although its first pass leaves fewer than a tenth of
 X1's violations. Setup fell by 7.8 ps in the second round against 18.7 ps
 in X1 (X1 started at +42.1 ps, since its merged nets kept their open
 wires).
+
+Sign-off of the second round
+----------------------------
+
+The final stage and the GDS were made from the second round's database by
+the flow's commands, and ``signoff run signoff/det_top.toml --only
+routing,lvs,timing`` ran on the result with G1's engine, as for X1. Routing
+and lvs passed, and timing failed on the one hold miss above:
+
+.. code-block:: text
+
+   FAIL  slack        34 of 36 items passed, 315 s
+           fail hold/func/FF: -0.001378 ns (at least 0), scan_in[19] to u_config.u_slave.taps[13]$_SDFFE_PN0P_/SI; 1 of 5383 endpoints miss, by 0.001378 ns in all
+           fail hold/shift/FF: -0.001378 ns (at least 0), scan_in[19] to u_config.u_slave.taps[13]$_SDFFE_PN0P_/SI; 1 of 5379 endpoints miss, by 0.001378 ns in all
+   PASS  lvs          7 of 7 items passed, 436 s
+   PASS  routing      6 of 6 items passed, 437 s
+   figures: wire_length_um=1.5789e+05 period_ns=1.176 setup_slack_ns=0.019961 hold_slack_ns=-0.001378 timed_endpoints=11074 exceptions=15 excepted_endpoints=632 max_delays_ns=13.528
+   SIGNOFF FAIL det_top (not signed off): 9 passed; failed: slack
+
+Setup at sign-off is +20.0 ps against G1's +20.3 ps and X1's +1.6 ps, so
+routing only the touched nets kept the setup that X1 lost.
+
+Run X3, engine
+==============
+
+The engine's round ran the stage as it now stands, apart from the wording
+of its ``rerouted`` line. It repaired every hold miss with 35 hold buffers
+(``BUFx2_ASAP7_75t_R``) in place of the 46 removed, since its margin is 8 ps
+against the 20 ps of the flow's earlier hold repair. No cell was resized or
+removed, and no unchanged cell moved. The router kept the wires of 38,260
+of the 38,341 signal nets and met no stop. Its summary is below.
+
+.. code-block:: text
+
+   before     slew 0 cap 0 setup 17.7 hold -23.4
+   changed    35 cells (35 new, 0 of another master, 0 removed)
+   moved      0 unchanged cells
+   touched    67 nets with new or changed pins, 43 routed nets without a wire at entry
+   global     0 untouched nets rerouted by global routing
+   rerouted   81 nets (0 wires destroyed), 38260 of 38341 signal nets keep their wires
+   added      0 nets after router stops
+   router     violations after each pass: 102 44 44 1 0
+   antennas   0 nets break the antenna rules
+   setup      untouched   8118 endpoints  worst   +17.7 ->   +17.2 ps  largest loss   2.0 ps (port_levels[16]$_DFF_P_/SI)
+   setup      rerouted      64 endpoints  worst  +733.7 ->  +728.3 ps  largest loss  94.7 ps (u_banks.forward_select[0]$_DFF_P_/SI)
+   after      slew 0 cap 0 setup 17.2 hold 8.4
+   6_3_eco    DRC 0  run time 4485 s
+
+Incremental global routing had already removed the wires of the touched
+nets, so the stage itself destroyed none. The summary line now counts both.
+The 81 rerouted nets are the 67 touched nets and the 43 merged nets of the
+planted case, 29 of which are among the touched ones. Of the 8,118 endpoints
+whose worst path passes no rerouted net, none lost more than 2.0 ps of setup
+and 61 lost more than 1 ps. The 64 endpoints behind rerouted nets are the
+repaired hold paths, mostly scan inputs, whose setup slack is large.
+
+A scratch comparison of the DEF before and after the round found 38,229
+untouched nets with the same wire, piece for piece, and 27 with another
+wire, 15 of them clock nets. In the clock nets the via onto a cell pin
+moved along the pin and the short wire to it followed. A few signal nets
+were rerouted over some microns, since from pass 2 on the router may
+reroute a kept net beside a violation. Their effect is inside the
+figures above, which come from the extraction after the round.
+
+The run times of the stage are listed below (minutes).
+
+==============================  =======
+Step                            Time
+==============================  =======
+Pin access                      9:52
+Pass 0 (kept wires left alone)  27:01
+Pass 1 (kept wires left alone)  24:17
+Passes 2 to 4                   4:27
+Whole stage                     74:45
+==============================  =======
+
+Sign-off of run X3
+------------------
+
+The engine's final stage and GDS were made from X3's database in the same
+way, and ``signoff run signoff/det_engine.toml --only routing,lvs,timing``
+passed all ten checks it ran:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 85 s
+   PASS  slack        36 of 36 items passed, 467 s
+   PASS  routing      6 of 6 items passed, 578 s
+   figures: wire_length_um=1.7298e+05 period_ns=1.176 setup_slack_ns=0.017192 hold_slack_ns=0.00836 timed_endpoints=16364 exceptions=2 excepted_endpoints=0
+   SIGNOFF PARTIAL det_engine (not signed off): 10 passed
+
+Setup at sign-off is +17.2 ps against G1's +17.7 ps, and hold +8.4 ps
+against +14.7 ps, at the ECO margin. The engine then holds 2,833 hold
+buffers (G1's 2,844, less 46 removed, plus 35).
+
+Open after X2 and X3
+====================
+
+The items below were open after runs X2 and X3. The first and the fourth
+led to the changes of sections `Run G2`_ and `Rounds`_.
+
+- The top's round leaves one hold miss of -1.4 ps at its 5 ps margin
+  (``TOP_ECO_HOLD_MARGIN``), from a 6.4 ps gap between the placement
+  estimate of a new hold buffer's nets and their routed extraction. A margin
+  above that gap (8 ps, as in the engine) or a second round after the first
+  would cover this case. Neither was run.
+- The router's passes 0 and 1 sweep the whole die, so a round costs about
+  two full routing passes (about 50 minutes at the top and in the engine on
+  4 threads) whatever the number of touched nets.
+- Some untouched nets get another wire: 46 at the top (37 clock nets) and
+  27 in the engine (15 clock nets). Their effect is in the figures after the
+  round.
+- No router stop occurred in either run, so the path that removes kept
+  wires and routes again was not exercised. No antenna
+  violation occurred, so ``repair_antennas`` and its second routing were not
+  exercised either. A database without misses was not run through the new
+  stage.
+- Sign-off ran only routing, lvs and timing, on the second top round and on
+  X3. drc, antenna, ir, power and the other checks were not run, and flat
+  timing of the two levels together was not run.
 
 Run X4, engine in the flow
 ==========================
@@ -410,3 +484,8 @@ that ends with a setup or hold miss is now followed by another round on its
 own routed database, with its own extraction, at most three rounds in all,
 and a miss after the third stops the stage. Each round appends its lines to
 ``reports/6_3_eco_round.txt``.
+
+The message of commit 32bbb1c gives 1.0 ps as the largest setup loss of
+untouched endpoints in X2. That figure came from the first measure, which
+counted only 20 of 5,540 endpoints as untouched. The losses are 8.6 ps and
+8.8 ps in X2's two rounds and 2.0 ps in X3.
