@@ -111,6 +111,56 @@ proc eco_legalize {changed} {
 }
 
 # -----------------------------------------------------------------------------
+# Fill around kept wires
+# -----------------------------------------------------------------------------
+# New fill can put another decap, with other supply shapes, beside a kept
+# wire: run X5 ended with 51 spacing markers between kept clock wires and
+# VSS. Every fill cell that no new or changed cell overlaps therefore goes
+# back to its site before the gaps are filled.
+proc eco_fill_cells {masters} {
+    set fill {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[lsearch -exact $masters $master] < 0} continue
+        lappend fill [list [$inst getName] $master [$inst getLocation] [$inst getOrient]]
+    }
+    return $fill
+}
+
+proc eco_restore_fill {fill changed} {
+    set db    [ord::get_db]
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach inst $changed {
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set restored 0
+    foreach cell $fill {
+        lassign $cell name master location orient
+        lassign $location x y
+        set lib_master [$db findMaster $master]
+        set x_max [expr {$x + [$lib_master getWidth]}]
+        set y_max [expr {$y + [$lib_master getHeight]}]
+        set clear 1
+        foreach box $boxes {
+            lassign $box bx0 by0 bx1 by1
+            if {$x < $bx1 && $x_max > $bx0 && $y < $by1 && $y_max > $by0} {
+                set clear 0
+                break
+            }
+        }
+        if {!$clear || [$block findInst $name] ne "NULL"} continue
+        set inst [odb::dbInst_create $block $lib_master $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr restored
+    }
+    return $restored
+}
+
+# -----------------------------------------------------------------------------
 # Detailed routing of the nets without wires
 # -----------------------------------------------------------------------------
 # The router keeps the wire of every net that still has one and routes only
@@ -294,7 +344,9 @@ proc eco_round {report_stage design_repair settings {round 1} {input ""}} {
     }
 
     # The fill goes first, so that new and resized cells find free sites
-    # beside their nets.
+    # beside their nets. Each fill cell is noted, so that it can return to
+    # its site afterwards.
+    set fill [eco_fill_cells $fill_cells]
     remove_fillers
     global_route -start_incremental
 
@@ -427,6 +479,8 @@ proc eco_round {report_stage design_repair settings {round 1} {input ""}} {
     puts $summary [format "%-10s %d nets (%d wires removed by global routing, %d here), %d of %d signal nets keep their wires" \
         rerouted [dict size $rerouted] $removed $destroyed [expr {$signal - [dict size $rerouted]}] $signal]
 
+    set restored [eco_restore_fill $fill $changed]
+    puts $summary [format "%-10s %d of %d fill cells back on their sites" fill $restored [llength $fill]]
     filler_placement $fill_cells
     check_placement -verbose
     supply_connections

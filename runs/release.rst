@@ -475,6 +475,44 @@ line from its log and, on each stop, removes more kept wires before it
 routes again: the untouched nets on the named cell, then those on every cell
 within 2 um, and last every signal wire, as the round of release 1.0 did.
 
+Runs X5 and X6
+==============
+
+Run X5 ran the engine's ECO stage of commit d49ab80 (without repeated
+rounds) on G2's routed engine, with 8 threads. The round repaired the same
+endpoint with one hold buffer, met the same router stop, removed the wires
+of the five nets on the named cell and routed again. The stop did not
+recur, but the router then held 51 violations for 40 passes and the stage
+failed on them. Its summary is below.
+
+.. code-block:: text
+
+   before     slew 0 cap 0 setup 26.4 hold 6.3
+   changed    1 cells (1 new, 0 of another master, 0 removed)
+   touched    2 nets with new or changed pins, 0 routed nets without a wire at entry
+   rerouted   2 nets (0 wires destroyed), 36604 of 36606 signal nets keep their wires
+   added      5 nets after router stops clknet_leaf_73_llr_clock _02631_ {u_llr.tail\[185\]} net1578 _00174_
+   router     violations after each pass: 52 51 stop 145 103 110 51 51 51 ... 51
+   setup      untouched   8175 endpoints  worst   +26.4 ->   +26.3 ps  largest loss   1.2 ps (u_llr.channel_stage5[7]$_DFF_P_/D)
+   after      slew 0 cap 0 setup 26.3 hold 9.7
+   6_3_eco    DRC 51  run time 3619 s
+
+Fifty of the markers are metal spacing and one a short, each between a kept
+clock wire (``llr_clock``, ``delaynet_1_clk``, ``delaynet_3_clk`` and
+others) and VSS. G2's routed engine had none, and the round touched two
+nets only, so the markers came with the round's new fill. The round removes
+every fill cell and fills the gaps again after legalization, which can put
+another decap, with its own supply shapes, beside a kept wire. Every fill
+cell that no new or changed cell overlaps now goes back to its own site
+before the remaining gaps are filled, from the commit that records this
+run on. That change has not yet run.
+
+Run X6 ran the top's stage of commit d49ab80, with repeated rounds, on the
+database of X2's second round (hold -1.4 ps). Its first round inserted five
+hold buffers, and its router read 67, 61 and 61 violations after its first
+three passes when the session ended. Whether a second round was needed was
+not seen.
+
 Rounds
 ======
 

@@ -247,19 +247,22 @@ on the SRAM views are estimates, since those views are typical only.
      - d42d9e1
    * - X2
      - det_top
-     - G1's routed top less 124 hold buffers, incremental ECO round
-     - +49.1 before, -12.7 after (first version), see ``release.rst``
-     -
-     - +7.4
+     - G1's routed top less 124 hold buffers, incremental ECO round, final
+       stage, sign-off routing, lvs and timing (second round)
+     - +20.0
+     - 0
+     - -1.4
      -
      - 0 router
-     - 70 hold buffers, 17,493 of 17,670 signal nets kept their wires
-     - 1af0ec4
+     - 35 hold buffers, 17,506 of 17,637 signal nets kept their wires;
+       first round -12.7 ps setup (wire-load estimates)
+     - 32bbb1c
    * - X3
      - det_engine
-     - G1's routed engine less 46 hold buffers, incremental ECO round
+     - G1's routed engine less 46 hold buffers, incremental ECO round,
+       final stage, sign-off routing, lvs and timing
      - +17.2
-     -
+     - 0
      - +8.4
      -
      - 0 router
@@ -277,6 +280,38 @@ on the SRAM views are estimates, since those views are typical only.
      - not finished
      - 1 hold buffer inserted by the round
      - 1af0ec4
+   * - X5
+     - det_engine
+     - G2's routed engine, ECO round with the router-stop handling
+     - +26.3
+     -
+     - +9.7
+     -
+     - 51 router (kept clock wires against VSS of new fill)
+     - 1 hold buffer, router stop handled once, stage failed
+     - d49ab80
+   * - X6
+     - det_top
+     - X2's second-round top (hold -1.4 ps), ECO with repeated rounds
+     -
+     -
+     -
+     -
+     - 67, 61, 61 after three passes, ended with the session
+     - 5 hold buffers in the first round
+     - d49ab80
+   * - G2
+     - det_engine
+     - one make signoff from a fresh clone, stopped in the engine's ECO
+       round on a router stop (DRT-1231)
+     - +26.4
+     - 0
+     - +6.3
+     - 0
+     - 0 router before the ECO round
+     - 1,099 hold buffers routed (80.1 um2), extracted slack before the
+       ECO round
+     - 32bbb1c
 
 Records
 =======
