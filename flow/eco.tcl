@@ -116,7 +116,8 @@ proc eco_legalize {changed} {
 # New fill can put another decap, with other supply shapes, beside a kept
 # wire: run X5 ended with 51 spacing markers between kept clock wires and
 # VSS. Every fill cell that no new or changed cell overlaps therefore goes
-# back to its site before the gaps are filled.
+# back to its site, and the remaining gaps get fillers without M1 shapes of
+# their own.
 proc eco_fill_cells {masters} {
     set fill {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -135,7 +136,7 @@ proc eco_restore_fill {fill changed} {
         set box [$inst getBBox]
         lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
-    set restored 0
+    set restored {}
     foreach cell $fill {
         lassign $cell name master location orient
         lassign $location x y
@@ -154,10 +155,29 @@ proc eco_restore_fill {fill changed} {
         set inst [odb::dbInst_create $block $lib_master $name]
         $inst setOrient $orient
         $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        incr restored
+        $inst setPlacementStatus LOCKED
+        lappend restored $inst
     }
     return $restored
+}
+
+# filler_placement ignores unlocked fill and keeps the cells of the last
+# legalization, so the restored fill was overlapped by new fill (run X7,
+# DPL-0033). The restored cells stay locked through one more legalization,
+# which reads them as fixed cells, and through the gap fill.
+proc eco_fill_gaps {restored fill_cells} {
+    set gap_cells {}
+    foreach master $fill_cells {
+        if {[string match FILLER* $master]} {
+            lappend gap_cells $master
+        }
+    }
+    eco_legalize {}
+    filler_placement $gap_cells
+    foreach inst $restored {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
 }
 
 # -----------------------------------------------------------------------------
@@ -480,9 +500,8 @@ proc eco_round {report_stage design_repair settings {round 1} {input ""}} {
         rerouted [dict size $rerouted] $removed $destroyed [expr {$signal - [dict size $rerouted]}] $signal]
 
     set restored [eco_restore_fill $fill $changed]
-    puts $summary [format "%-10s %d of %d fill cells back on their sites" fill $restored [llength $fill]]
-    filler_placement $fill_cells
-    check_placement -verbose
+    puts $summary [format "%-10s %d of %d fill cells back on their sites" fill [llength $restored] [llength $fill]]
+    eco_fill_gaps $restored $fill_cells
     supply_connections
     check_supplies
 
@@ -507,6 +526,7 @@ proc eco_round {report_stage design_repair settings {round 1} {input ""}} {
         foreach inst [$block getInsts] {
             dict set existing [$inst getName] 1
         }
+        set fill [eco_fill_cells $fill_cells]
         remove_fillers
         repair_antennas
         set diodes {}
@@ -528,8 +548,7 @@ proc eco_round {report_stage design_repair settings {round 1} {input ""}} {
                 }
             }
         }
-        filler_placement $fill_cells
-        check_placement -verbose
+        eco_fill_gaps [eco_restore_fill $fill $diodes] $fill_cells
         supply_connections
         check_supplies
         lassign [eco_detail_route $drc_report $repaired $iterations] passes added
