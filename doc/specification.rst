@@ -1040,6 +1040,7 @@ of each level, and keeps the wires of every net whose pins it did not
 change, although the router may rewire a few of them beside its new wires.
 A round that leaves a miss is followed by another. Its margin is
 8 ps in the engine, since hold inside an engine reads 4 to 6 ps worse in
-flat timing than alone, and 5 ps at the top. Setup is repaired to a 10 ps
+flat timing than alone, and 8 ps at the top, since the routed nets of a
+new hold buffer there came out 6.4 ps faster than their estimate. Setup is repaired to a 10 ps
 margin, and hold repair inserts a buffer only where its estimate leaves that
 setup margin.

@@ -49,7 +49,7 @@ TOP_CLOCK_WIRE     := 60
 TOP_BALANCE_STEP   := 12
 # Endpoints that hold repair left within 50 ps of its margin lost 5.8 ps of
 # hold from global route to sign-off at the 99th percentile in run G1, so
-# 12 ps covers them with the 5 ps that the repair on extracted parasitics
+# 12 ps covers them with the 8 ps that the repair on extracted parasitics
 # keeps, and that repair mends the few that lose more (scan links between
 # clock branches, chains fed from a port). A hold buffer that an ECO round
 # put on llr_ready cost that port's path its setup, so hold repair keeps the
@@ -62,8 +62,10 @@ TOP_SLEW_MARGIN    := 15
 TOP_ROUTE_ADJUST   := 0.25
 TOP_ROUTE_ITERS    := 64
 
-# Repair on the routed database, against extracted parasitics
-TOP_ECO_HOLD_MARGIN := 5
+# Repair on the routed database, against extracted parasitics. A new hold
+# buffer's routed nets came out 6.4 ps faster than their placement estimate
+# (run X2), so the round keeps 8 ps.
+TOP_ECO_HOLD_MARGIN := 8
 # Fill of every flavour, since the filler must match its neighbours' implant
 TOP_FILL_CELLS     := $(foreach vt,L R SL,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) \
                         DECAPx4_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \

@@ -94,9 +94,12 @@ settings are listed below.
 Setting                      Top     Engine  Use
 ===========================  ======  ======  =======================================
 ``*_SETUP_MARGIN`` (ps)      10      10      setup repair, and kept by hold repair
-``*_ECO_HOLD_MARGIN`` (ps)   5       8       hold repair, and the pass-through limit
+``*_ECO_HOLD_MARGIN`` (ps)   8       8       hold repair, and the pass-through limit
 ``*_ROUTE_ITERS``            64      64      last detailed-routing pass
 ===========================  ======  ======  =======================================
+
+The top's ECO hold margin was 5 ps up to run X6 and is 8 ps from run X8 on
+(section `Open after X2 and X3`_).
 
 The stage writes ``reports/6_3_eco_round.txt``. It lists the misses before
 and after, the cells changed, the nets touched and rerouted, the nets added
