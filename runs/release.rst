@@ -1,6 +1,6 @@
-================================
-Release 1.1 Runs X2 to X6 and G2
-================================
+========================================
+Release 1.1 Runs X2 to X12 and G2 to G6
+========================================
 
 .. sectnum::
 
@@ -28,6 +28,13 @@ touched nets routed alone
 No ``optimize_mirroring``   both levels' placement and tree stages       f56dfad
 Changed nets estimated in   ``flow/eco.tcl``                             32bbb1c
 the ECO round
+Repeated rounds, router     ``flow/eco.tcl``                             d49ab80
+stops read from the log
+Fill returned to its site   ``flow/eco.tcl``                             20756cf
+and locked                                                               2e26c2e
+Top ECO hold margin 8 ps    ``flow/det_top.mk``                          af7614d
+Kept nets routed without    ``flow/eco.tcl``                             576614c
+the tree's rules
 ==========================  ===========================================  =======
 
 Scan links along the tree
@@ -98,7 +105,7 @@ Setting                      Top     Engine  Use
 ``*_ROUTE_ITERS``            64      64      last detailed-routing pass
 ===========================  ======  ======  =======================================
 
-The top's ECO hold margin was 5 ps up to run X6 and is 8 ps from run X8 on
+The top's ECO hold margin was 5 ps up to run X6 and is 8 ps from run X9 on
 (section `Open after X2 and X3`_).
 
 The stage writes ``reports/6_3_eco_round.txt``. It lists the misses before
@@ -503,12 +510,11 @@ failed on them. Its summary is below.
 Fifty of the markers are metal spacing and one a short, each between a kept
 clock wire (``llr_clock``, ``delaynet_1_clk``, ``delaynet_3_clk`` and
 others) and VSS. G2's routed engine had none, and the round touched two
-nets only, so the markers came with the round's new fill. The round removes
-every fill cell and fills the gaps again after legalization, which can put
-another decap, with its own supply shapes, beside a kept wire. Every fill
-cell that no new or changed cell overlaps now goes back to its own site
-before the remaining gaps are filled, from the commit that records this
-run on. That change has not yet run.
+nets only. The cause was first taken to be the round's new fill, and every
+fill cell that no new or changed cell overlaps now goes back to its own
+site. Run X8 showed that cause to be wrong: the markers came back with the
+fill in place. Section `Runs X7 to X12`_ gives the cause found afterwards,
+the clock root nets' non-default rule.
 
 Run X6 ran the top's stage of commit d49ab80, with repeated rounds, on the
 database of X2's second round (hold -1.4 ps). Its first round inserted five
@@ -530,3 +536,78 @@ The message of commit 32bbb1c gives 1.0 ps as the largest setup loss of
 untouched endpoints in X2. That figure came from the first measure, which
 counted only 20 of 5,540 endpoints as untouched. The losses are 8.6 ps and
 8.8 ps in X2's two rounds and 2.0 ps in X3.
+
+Runs X7 to X12
+==============
+
+Runs X7, X8, X11 and X12 read G2's routed engine, and X9 and X10 the
+database of X2's second round at the top, each in a scratch folder with
+the named commit's stage.
+
+Run X7 (commit 20756cf, 8 threads) repaired the one endpoint below the
+margin with one hold buffer (setup +26.4 ps and hold +6.3 ps before), and
+then ``check_placement`` failed with ``DPL-0033`` on 38,971 overlaps. The
+filler step reused the cell list of the last legalization, which did not
+hold the fill returned to its sites, and placed new fill over it. The
+round now locks the returned fill, legalizes once more with every cell
+locked, and fills the remaining gaps with filler masters only (commit
+2e26c2e).
+
+Run X8 (commit 2e26c2e, 8 threads) added the same hold buffer and placed no
+new fill. The router read 52 violations after its first pass and 51 after
+its second, the same markers as X5, so the fill had not caused them. The
+run was stopped by hand after the router stop on
+``u_llr.tail_stage6[13][5]/SI`` had been handled (five wires removed), to
+free memory.
+
+The 51 markers all touch kept wires of the clock tree's root nets. The tree
+stage routes those nets with non-default rules (``CTS_NDR_0`` to
+``CTS_NDR_5``), and run X12 listed the 15 nets in G2's routed engine that
+carry one; they are the nets of X5's markers (``clk``, ``clk_regs``,
+``forward_clock``, ``backward_clock``, ``llr_clock``, ``delaynet_1_clk``
+to ``delaynet_3_clk`` and their ``clknet_0`` nets). The ECO session reads
+the database without the rules' spacing in the router's view, so the kept
+wires are checked at default spacing against the rails and marked. X12
+removed the rules from those nets of the unchanged database and ran one
+router pass (``-droute_end_iter 1``, 8 threads): no violation after it, in
+848 s. A control pass with the rules kept on the same database was not run;
+X8's first pass, with one buffer more, read 52. The round now removes the
+rule of every kept net before it routes (commit 576614c), and the summary
+line counts them. The kept wires stay where the tree stage put them, so
+their width and spacing at the time of routing are unchanged.
+
+Run X11 (commit 576614c, 6 threads) read 2 violations after the router's
+first pass, against 52 in X8. The machine was restarted before its later
+passes, and its result is lost.
+
+Run X9 (commit af7614d, top ECO hold margin 8 ps, 4 threads) found 16
+endpoints below the margin on X2's second round and added 15 hold buffers.
+Its router read 68 and 61 violations after its first two passes, the
+pattern of X6, and it was stopped by hand. Run X10 (commit 576614c, same
+input) was stopped by hand before routing, to free memory for X11 and the
+clean run.
+
+The summary of these runs is below.
+
+=====  =======  =========  ====================================  ==========
+Run    Level    Commit     Router violations after each pass     End
+=====  =======  =========  ====================================  ==========
+X7     engine   20756cf    not reached                           DPL-0033
+X8     engine   2e26c2e    52, 51                                by hand
+X9     top      af7614d    68, 61                                by hand
+X10    top      576614c    not reached                           by hand
+X11    engine   576614c    2                                     restart
+X12    engine   probe      0 (one pass, rules removed)           one pass
+=====  =======  =========  ====================================  ==========
+
+Clean runs G3 to G6
+===================
+
+Runs G3 (commit 20756cf) and G4 (commit af7614d) were clean runs started
+beside X7 and X8 and stopped by hand in the engine's detailed routing when
+those runs showed the fault of the commit. Up to there each matched G2
+stage for stage: 1,086 hold buffers from the tree stage and 13 more at
+global routing. Run G5 (commit 576614c) was in the engine's detailed
+routing when the machine was restarted, which also cleared the build
+folders of every run above. Run G6 is the clean run of commit 576614c
+started after the restart.

@@ -287,7 +287,7 @@ on the SRAM views are estimates, since those views are typical only.
      -
      - +9.7
      -
-     - 51 router (kept clock wires against VSS of new fill)
+     - 51 router (kept clock root wires against the rails, X12)
      - 1 hold buffer, router stop handled once, stage failed
      - d49ab80
    * - X6
@@ -312,6 +312,111 @@ on the SRAM views are estimates, since those views are typical only.
      - 1,099 hold buffers routed (80.1 um2), extracted slack before the
        ECO round
      - 32bbb1c
+   * - X7
+     - det_engine
+     - G2's routed engine, ECO round with fill
+       returned to its sites
+     -
+     -
+     -
+     -
+     -
+     - 1 hold buffer, then DPL-0033 (38,971
+       overlaps of new fill over returned fill)
+     - 20756cf
+   * - X8
+     - det_engine
+     - G2's routed engine, ECO round with
+       returned fill locked
+     -
+     -
+     -
+     -
+     - 52, 51 router
+     - 1 hold buffer, no new fill, stopped
+       by hand after two passes
+     - 2e26c2e
+   * - X9
+     - det_top
+     - X2's second-round top, ECO hold
+       margin 8 ps
+     -
+     -
+     -
+     -
+     - 68, 61 router
+     - 16 endpoints, 15 hold buffers, stopped
+       by hand after two passes
+     - af7614d
+   * - X10
+     - det_top
+     - as X9 at the next commit
+     -
+     -
+     -
+     -
+     -
+     - stopped by hand before routing
+     - 576614c
+   * - X11
+     - det_engine
+     - G2's routed engine, ECO round with kept
+       nets routed without non-default rules
+     -
+     -
+     -
+     -
+     - 2 router after the first pass
+     - result lost in the machine's
+       restart
+     - 576614c
+   * - X12
+     - det_engine
+     - G2's routed engine unchanged, rules of
+       15 clock nets removed, one router pass
+     -
+     -
+     -
+     -
+     - 0 router
+     - 848 s on 8 threads
+     - scratch
+       probe
+   * - G3
+     - det_engine
+     - clean run, stopped by hand in detailed
+       routing after X7
+     -
+     -
+     -
+     -
+     -
+     - matched G2: 1,086 + 13 hold
+       buffers
+     - 20756cf
+   * - G4
+     - det_engine
+     - clean run, stopped by hand in detailed
+       routing after X8
+     -
+     -
+     -
+     -
+     -
+     - matched G2: 1,086 + 13 hold
+       buffers
+     - af7614d
+   * - G5
+     - det_engine
+     - clean run, ended by the machine's restart
+       in detailed routing
+     -
+     -
+     -
+     -
+     -
+     -
+     - 576614c
 
 Records
 =======
@@ -331,7 +436,7 @@ Record                          Runs
 ``hold.rst``                    G1's hold buffers by endpoint and cause, and
                                 the hold margin from G1's measured loss
 ``repeat.rst``                  R1 to R10, the first stage that differs
-``release.rst``                 X2, X3, X4 and G2, release 1.1
+``release.rst``                 X2 to X12 and G2 to G6, release 1.1
 ``scan.rst``                    scan chains against the stitching plan
 ``boundary.rst``                clock skew across the engine boundary
 ``mutants.rst``                 the verdict on engine mutant 98
