@@ -1044,3 +1044,14 @@ flat timing than alone, and 8 ps at the top, since the routed nets of a
 new hold buffer there came out 6.4 ps faster than their estimate. Setup is repaired to a 10 ps
 margin, and hold repair inserts a buffer only where its estimate leaves that
 setup margin.
+
+Port delays count from the register clock pin nearest the mean clock
+arrival, chosen when the SDC is read. A sign-off view holds one corner and
+reads the SDC after the extraction, so each corner may count from another
+pin than a flow session that holds both. The ECO round therefore reads the
+SDC again on its extraction, finds each corner's own pin in a session of
+one corner, and moves the minimum port delays by the worst difference over
+the corners, so that it judges hold at the ports no later than any sign-off
+view does. At the top of run G6, whose round still counted from a pin
+chosen before the extraction, the west sample ports met hold in the round
+(+3.2 ps) and missed it at sign-off by 8.6 ps at SS and 6.0 ps at FF.

@@ -161,7 +161,7 @@ $(eval $(call engine_tree_stage,cts,$(ENGINE_PLACED),$(ENGINE_CTS),flow/det_engi
 $(eval $(call engine_tree_stage,repair_post_cts,$(ENGINE_CTS),$(ENGINE_CTS_REPAIRED),flow/det_engine/repair_post_cts.tcl,,$(ENGINE_REPAIR_ENV)))
 $(eval $(call engine_tree_stage,global_route,$(ENGINE_CTS_REPAIRED),$(ENGINE_GLOBAL_ROUTE),flow/det_engine/global_route.tcl,,$(ENGINE_GRT_ENV)))
 $(eval $(call engine_tree_stage,detail_route,$(ENGINE_GLOBAL_ROUTE),$(ENGINE_ROUTED),flow/det_engine/detail_route.tcl,,$(ENGINE_DRT_ENV)))
-$(eval $(call engine_tree_stage,eco,$(ENGINE_ROUTED),$(ENGINE_ECO),flow/det_engine/eco.tcl,flow/eco.tcl flow/extract.tcl,$(ENGINE_ECO_ENV)))
+$(eval $(call engine_tree_stage,eco,$(ENGINE_ROUTED),$(ENGINE_ECO),flow/det_engine/eco.tcl,flow/eco.tcl flow/extract.tcl flow/eco_reference.tcl,$(ENGINE_ECO_ENV)))
 $(eval $(call engine_tree_stage,finish,$(ENGINE_ECO),$(ENGINE_FINAL),flow/det_engine/finish.tcl,flow/scan_trace.tcl,$(ENGINE_DRT_ENV)))
 
 # The DEF that finish writes beside the database is streamed with the

@@ -23,6 +23,104 @@ proc eco_read_spef {spef} {
 }
 
 # -----------------------------------------------------------------------------
+# Port references of the sign-off views
+# -----------------------------------------------------------------------------
+# The SDC times each port from the register clock pin nearest the mean
+# clock arrival, chosen when the SDC is read. A sign-off view holds one
+# corner and reads the SDC after the extraction, and so may choose another
+# pin than this session, which holds both corners. In run G6 the top's west
+# sample ports met hold here at +3.2 ps and missed it at sign-off by 6.0 ps
+# (FF) and 8.6 ps (SS). The SDC is read again on the extraction, each
+# corner's own pin is found in a session of its own, and the minimum port
+# delays here move by the worst difference over the corners, so that hold
+# at the ports is judged no later than any sign-off view judges it.
+proc eco_arrival {pin clock corner} {
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $arrivals $clock $corner]} {
+        error "eco: no propagated $clock at [get_full_name $pin] ($corner)"
+    }
+    return [dict get $arrivals $clock $corner]
+}
+
+proc eco_port_references {database spef constrain summary} {
+    array unset ::clock_arrival::chosen
+    {*}$constrain
+    set here [dict create]
+    foreach key [array names ::clock_arrival::chosen] {
+        dict set here [lindex [split $key ,] 0] $::clock_arrival::chosen($key)
+    }
+
+    # One session per corner, side by side
+    set corners [flow_setting FLOW_CORNERS]
+    set jobs {}
+    foreach corner $corners {
+        set output [file rootname $spef]_reference_$corner.txt
+        file delete $output
+        set command "env FLOW_CORNERS=$corner FLOW_THREADS=1 REFERENCE_DB=$database\
+            REFERENCE_SPEF=$spef REFERENCE_OUTPUT=$output\
+            openroad -no_init -no_splash -exit -threads 1 flow/eco_reference.tcl\
+            > [file rootname $output].log 2>&1"
+        lappend jobs [open [list | sh -c $command] r]
+    }
+    foreach job $jobs {
+        close $job
+    }
+
+    # Difference of each corner's pin from this session's, in seconds, on
+    # arrivals brought up to date
+    sta::worst_slack_cmd max
+    set offsets [dict create]
+    foreach corner $corners {
+        set channel [open [file rootname $spef]_reference_$corner.txt]
+        set lines [split [string trim [read $channel]] \n]
+        close $channel
+        if {[llength $lines] != [dict size $here]} {
+            error "eco: $corner session chose [llength $lines] reference pins, this session [dict size $here]"
+        }
+        foreach line $lines {
+            lassign $line clock name
+            if {![dict exists $here $clock]} {
+                error "eco: $corner session chose a pin for $clock, this session none"
+            }
+            set theirs [eco_arrival [get_pins $name] $clock $corner]
+            set ours   [eco_arrival [dict get $here $clock] $clock $corner]
+            dict lappend offsets $clock [expr {$theirs - $ours}]
+        }
+    }
+
+    # An earlier pin there launches input data earlier, and a later one
+    # requires output data later; both shorten hold.
+    set file [file rootname $spef]_constraints.sdc
+    write_sdc -no_timestamp $file
+    set channel [open $file]
+    set lines [split [read $channel] \n]
+    close $channel
+    set moved [dict create input 0 output 0]
+    foreach line $lines {
+        if {![regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -min .*-reference_pin} \
+                $line -> kind value clock]} continue
+        if {![dict exists $offsets $clock]} continue
+        if {$kind eq "input"} {
+            set shift [expr {min(0.0, [tcl::mathfunc::min {*}[dict get $offsets $clock]])}]
+        } else {
+            set shift [expr {-max(0.0, [tcl::mathfunc::max {*}[dict get $offsets $clock]])}]
+        }
+        if {$shift == 0.0} continue
+        set new [expr {$value + [sta::time_sta_ui $shift]}]
+        eval [regsub "^set_${kind}_delay \\S+ " $line "set_${kind}_delay $new "]
+        dict incr moved $kind
+    }
+    dict for {clock differences} $offsets {
+        puts $summary [format "%-10s %s from %s, other corners' pins %s ps" ports $clock \
+            [get_full_name [dict get $here $clock]] \
+            [join [lmap corner $corners difference $differences {
+                format "%s %+.1f" $corner [expr {$difference * 1e12}]}] ", "]]
+    }
+    puts $summary [format "%-10s %d minimum input and %d minimum output delays moved" ports \
+        [dict get $moved input] [dict get $moved output]]
+}
+
+# -----------------------------------------------------------------------------
 # Misses and endpoint slack
 # -----------------------------------------------------------------------------
 # Slew and capacitance violations, and the worst setup (scan_en held low)
@@ -319,6 +417,7 @@ proc eco_round {report_stage design_repair settings {round 1} {input ""}} {
 
     set before_spef [file rootname $output]_before_$round.spef
     eco_extract $input $before_spef
+    eco_port_references $input $before_spef [dict get $settings constrain] $summary
     set before [eco_misses]
     puts $summary [format "%-10s %s" before $before]
     utl::info FLW 90 "eco: misses before repair: $before"

@@ -19,8 +19,17 @@ foreach cell [flow_setting ENGINE_FILL_CELLS] {
     }
 }
 
+# Constraints read again on the extraction, without the placement estimate
+proc eco_engine_constraints {} {
+    set ::clock_tree_built 1
+    read_constraints
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+}
+
 eco_round report_engine_stage {} \
     [dict create \
+        constrain    eco_engine_constraints \
         setup_margin [flow_setting ENGINE_SETUP_MARGIN] \
         hold_margin  [flow_setting ENGINE_ECO_HOLD_MARGIN] \
         fill_cells   $fill_cells \

@@ -15,6 +15,7 @@ read_top_constraints
 eco_round report_top_stage \
     [list repair_design -slew_margin [flow_setting TOP_SLEW_MARGIN] -max_wire_length [flow_setting TOP_MAX_WIRE]] \
     [dict create \
+        constrain    read_top_constraints \
         setup_margin [flow_setting TOP_SETUP_MARGIN] \
         hold_margin  [flow_setting TOP_ECO_HOLD_MARGIN] \
         fill_cells   [flow_setting TOP_FILL_CELLS] \
