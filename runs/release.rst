@@ -1,5 +1,5 @@
 ========================================
-Release 1.1 Runs X2 to X12 and G2 to G6
+Release 1.1 Runs X2 to X14 and G2 to G6
 ========================================
 
 .. sectnum::
@@ -35,6 +35,8 @@ and locked                                                               2e26c2e
 Top ECO hold margin 8 ps    ``flow/det_top.mk``                          af7614d
 Kept nets routed without    ``flow/eco.tcl``                             576614c
 the tree's rules
+Port hold from each         ``flow/eco.tcl``, ``flow/eco_reference``     b11b62d
+corner's reference pin      ``.tcl``
 ==========================  ===========================================  =======
 
 Scan links along the tree
@@ -611,3 +613,129 @@ global routing. Run G5 (commit 576614c) was in the engine's detailed
 routing when the machine was restarted, which also cleared the build
 folders of every run above. Run G6 is the clean run of commit 576614c
 started after the restart.
+
+Run G6
+======
+
+Run G6 is ``make signoff SIGNOFF_ARGS=--record`` in one invocation from a
+fresh clone of commit 576614c with an empty build folder, 8 threads a run,
+from 11:06:53 to 14:31:37 UTC (205 minutes), exit status 2. The engine
+signed off and the top missed hold at sign-off, so the own checks did not
+run. The verdict lines are below.
+
+.. code-block:: text
+
+   SIGNOFF PASS det_engine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   FAIL  slack        30 of 36 items passed, 74 s
+           fail hold/func/SS: -0.008591 ns (at least 0), smp_data[29] to u_input_stage.skid_data[29]$_DFFE_PP_/D; 14 of 5383 endpoints miss, by 0.03947 ns in all
+           fail hold/func/FF: -0.005991 ns (at least 0), smp_data[35] to u_input_stage.skid_data[35]$_DFFE_PP_/D; 21 of 5383 endpoints miss, by 0.08521 ns in all
+   SIGNOFF FAIL det_top (not signed off): 27 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The engine matched G2 stage for stage up to its ECO round: 1,086 hold
+buffers from the tree stage, 13 at global routing, and setup +26.4 ps and
+hold +6.3 ps on the extraction of the routed database. Its ECO round
+repaired the one endpoint below its 8 ps margin with one buffer, kept the
+wires of 36,604 of 36,606 signal nets, routed the 15 kept clock root nets
+without their non-default rules, and met no router stop. The router read
+2, 1, 1 and 0 violations after its passes, the untouched endpoints lost at
+most 0.1 ps of setup, and the stage took 1,278 s. Engine sign-off gave
+setup +26.3 ps at SS, hold +9.7 ps at FF, 5,140.7 um2 of cells and
+56.19 mW. The times of the stages, from the logs' dates, are below.
+
+==========================  ==========  ==========
+Stage                       Engine      Top
+==========================  ==========  ==========
+Synthesis to global route   17 min      12 min
+Detailed routing            51 min      37 min
+ECO round                   21 min      25 min
+Final stage and views       4 min       4 min
+Sign-off                    21 min      34 min
+==========================  ==========  ==========
+
+The top's ECO round found setup +16.5 ps and hold -9.1 ps on its
+extraction, added 21 hold buffer cells (11 insertions of the resizer) and
+5 slew buffers, kept the wires of 11,943 of 11,994 signal nets, and ended
+with setup +16.8 ps and hold +3.2 ps (router 137, 1, 0). Top sign-off gave
+setup +30.9 ps at SS, 1,822.5 um2 of cells and 262.6 mW, but found 21 hold
+misses at FF and 14 at SS, all on the input registers behind the west
+sample ports ``smp_data``, whose minimum input delay is 0 ps.
+
+The SDC counts each port's delay from the register clock pin nearest the
+mean clock arrival (``at_mean_arrival``), chosen when the SDC is read. The
+ECO session read the SDC before the extraction, with both corners loaded,
+while a sign-off view holds one corner and reads the SDC after the
+extraction. Scratch sessions on G6's final top showed each choice; the
+table gives the hold slack in ps from ``smp_data[29]`` at SS or slow and
+from ``smp_data[35]`` at FF or fast.
+
+==============================  ==================================  =======  =======
+Session                         Reference pin of ``clk``            Slow     Fast
+==============================  ==================================  =======  =======
+SDC first, both corners (ECO)   ``g_levels[0].copy[103]``           +18.9    +10.7
+Extraction first, both          ``u_reorder.read_bank``             -22.6    +2.9
+corners (final stage)
+Extraction first, slow only     ``g_levels[3].copy[51]``            -8.6
+Extraction first, fast only     ``u_output_stage.entries[0][71]``            -6.0
+Sign-off, SS and FF views       ``g_levels[3].copy[51]`` at SS      -8.6     -6.0
+==============================  ==================================  =======  =======
+
+The one-corner sessions of the flow reproduce sign-off exactly, and no
+session that holds both corners can, since a port delay has one reference
+pin for both. The ECO round now reads the SDC again on its extraction,
+finds each corner's pin in a session of one corner
+(``flow/eco_reference.tcl``), and moves each minimum input delay by the
+most negative difference of those pins' arrivals from its own pin's, and
+each minimum output delay by the most positive, so that it times hold at
+the ports no later than any sign-off view (commit b11b62d).
+
+The hold buffers of G6's final databases, counted by ``make checks-hold``
+in G6's folder after the run, are below.
+
+==================  ================  ================
+Class               Engine            Top
+==================  ================  ================
+scan link           94                73
+scan and logic      25                1
+flop data           760               37
+SRAM pin            123               94
+engine boundary     0                 1
+gate input          98                287
+total               1,100 (80.2 um2)  493 (35.9 um2)
+==================  ================  ================
+
+Runs X13 and X14
+================
+
+Run X13 ran the top's ECO stage of commit b11b62d on G6's routed top
+(``6_2_detail_route.odb``) with 8 threads, and X14 the engine's stage on
+G6's routed engine with 6 threads. The port lines of their round reports
+are below.
+
+.. code-block:: text
+
+   X13  ports  clk from u_output_stage.occupancy[2]$_SDFF_PN0_/CLK, other corners' pins slow +14.1, fast -9.8 ps
+   X13  ports  hclk from u_config.u_slave.error_second$_DFF_P_/CLK, other corners' pins slow +0.1, fast -0.1 ps
+   X13  ports  192 minimum input and 136 minimum output delays moved
+   X14  ports  clk from u_backward_bmu.total_stage3[22][5]$_DFF_P_/CLK, other corners' pins slow -0.4, fast +0.3 ps
+   X14  ports  164 minimum input and 34 minimum output delays moved
+
+At the top the round's own pin is 9.8 ps later than the fast view's at
+fast, so the inputs move by 9.8 ps, and 14.1 ps earlier than the slow
+view's at slow, so the outputs move by 14.1 ps. Each move holds at both
+corners, so the round is pessimistic by the sum at the other corner. The
+round then read hold -59.2 ps on 239 endpoints, added 154 hold buffer cells
+(50 insertions) and 5 slew buffers, kept the wires of 11,809 of 12,127
+signal nets, and ended with setup +15.5 ps and hold +3.2 ps (router 172, 6,
+4, 0; 1,709 s). The untouched endpoints lost at most 7.8 ps of setup.
+
+In a copy of G6's folder with X13's database in place, the top's final
+stage and stream ran by hand. ``signoff run signoff/det_top.toml --only
+slack`` then passed all 36 items: setup +29.6 ps at SS, hold +3.2 ps at FF
+and +23.3 ps at SS. The final top holds 626 hold buffers (45.6 um2) by
+``scripts/hold_buffers.tcl`` and 1,832.2 um2 of cells, against G1's 6,211
+and 2,238 um2.
+
+In the engine the three sessions' pins lie within 0.4 ps, and X14's round
+wrote a database byte for byte equal to G6's ECO output, on 6 threads
+against G6's 8. The clean run of commit b11b62d is therefore expected to
+repeat G6's engine and to differ at the top from its ECO round on.

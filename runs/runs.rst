@@ -417,6 +417,53 @@ on the SRAM views are estimates, since those views are typical only.
      -
      -
      - 576614c
+   * - G6
+     - det_engine
+     - one make signoff from a fresh clone,
+       engine signed off
+     - +26.3
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 1,100 hold buffers (80.2 um2), 5,140.7
+       um2 of cells, 56.19 mW
+     - 576614c
+   * - G6
+     - det_top
+     - same run, sign-off failed on hold at
+       the west sample ports
+     - +30.9
+     - 0
+     - -8.6
+     - 0
+     - 0
+     - 493 hold buffers (35.9 um2), 1,822.5
+       um2 of cells, 262.6 mW
+     - 576614c
+   * - X13
+     - det_top
+     - G6's routed top, ECO with port
+       references, final stage, sign-off slack
+     - +29.6
+     - 0
+     - +3.2
+     -
+     - 0 router
+     - 626 hold buffers (45.6 um2), 1,832.2
+       um2 of cells
+     - b11b62d
+   * - X14
+     - det_engine
+     - G6's routed engine, ECO with port
+       references
+     - +26.3
+     - 0
+     - +9.7
+     -
+     - 0 router
+     - database equal to G6's
+     - b11b62d
 
 Records
 =======
@@ -436,7 +483,7 @@ Record                          Runs
 ``hold.rst``                    G1's hold buffers by endpoint and cause, and
                                 the hold margin from G1's measured loss
 ``repeat.rst``                  R1 to R10, the first stage that differs
-``release.rst``                 X2 to X12 and G2 to G6, release 1.1
+``release.rst``                 X2 to X14 and G2 to G6, release 1.1
 ``scan.rst``                    scan chains against the stitching plan
 ``boundary.rst``                clock skew across the engine boundary
 ``mutants.rst``                 the verdict on engine mutant 98
