@@ -462,8 +462,9 @@ Release  Commit     Run    Content
 1.1      not cut    none   hold buffers recovered: chains stitched again
                            along the clock tree, a 12 ps hold margin before
                            routing, the last hold repair on extracted
-                           parasitics in an ECO stage at each level, and no
-                           ``optimize_mirroring``
+                           parasitics in an ECO stage at each level that
+                           times port hold from each corner's reference
+                           pin, and no ``optimize_mirroring``
 =======  =========  =====  ==================================================
 
 Release 1.1 keeps the ports, pins, outline, floorplan, scan ports and
@@ -481,7 +482,10 @@ timing figures after it then differ, as in one rebuild on another machine
 (top setup +35.3 ps against G1's +20.3 ps, the same 6,211 hold buffers).
 The views of release 1.0 are those built from G1. The flow of release 1.1
 has no step known to depend on the process, at the same pinned thread
-counts, but two clean runs of it have not yet been compared.
+counts. Two builds of it on one machine gave the same databases byte for
+byte through the top's detailed routing and the engine's global routing, and the
+engine's ECO round repeated on another thread count. Runs on other machines
+were not compared.
 
 Not checked
 ===========

@@ -731,9 +731,12 @@ signal nets, and ended with setup +15.5 ps and hold +3.2 ps (router 172, 6,
 In a copy of G6's folder with X13's database in place, the top's final
 stage and stream ran by hand. ``signoff run signoff/det_top.toml --only
 slack`` then passed all 36 items: setup +29.6 ps at SS, hold +3.2 ps at FF
-and +23.3 ps at SS. The final top holds 626 hold buffers (45.6 um2) by
-``scripts/hold_buffers.tcl`` and 1,832.2 um2 of cells, against G1's 6,211
-and 2,238 um2.
+and +23.3 ps at SS. A second run, ``--only
+routing,lvs,power,electrical,parasitics,drc``, after the stream was written
+again, passed all six: no router or deck violation, 262.6 mW. The final top
+holds 626 hold buffers (45.6 um2) by ``scripts/hold_buffers.tcl`` and
+1,832.2 um2 of cells by the final stage's report, against G1's 6,211 and
+2,238 um2. The other checks of the top were not run on X13.
 
 In the engine the three sessions' pins lie within 0.4 ps, and X14's round
 wrote a database byte for byte equal to G6's ECO output, on 6 threads

@@ -1,6 +1,6 @@
-============================
-Top Repeatability, R1 to R10
-============================
+=====================================
+Repeatability, R1 to R10, R11 and R12
+=====================================
 
 .. sectnum::
 
@@ -187,6 +187,35 @@ the result as well, and the installed OpenROAD lacks the upstream
 tie-break. The step is therefore dropped from all four scripts from commit
 f56dfad on, and run G2 (``runs/release.rst``) is the first clean run
 without it.
+
+Runs of the release 1.1 flow
+============================
+
+Runs R11 and R12 built stages of commit 576614c again on the machine of
+run G6, in copies of G6's folder, with the flow's pinned 8 threads, while
+other runs shared the processors. R11 removed the top's build and ran
+``make det_top-route`` on G6's engine; R12 removed every build but the kit
+and ran ``make det_engine-route``. Each database was compared with G6's by
+its MD5 sum, as listed below.
+
+==========================  =================  =================
+Stage                       Top (R11)          Engine (R12)
+==========================  =================  =================
+Synthesis                   equal              equal
+Floorplan and power grid    equal              equal
+Global placement            equal              equal
+Repair and detail place     equal              equal
+Clock tree and its repair   equal              equal
+Global route and guides     equal              equal
+Detailed route              equal              not compared
+==========================  =================  =================
+
+X14 ran the engine's ECO round of commit b11b62d on G6's routed engine with
+6 threads and wrote G6's ECO database byte for byte (``runs/release.rst``).
+R12's detailed routing had not ended when this record was written, and is
+not compared. No compared stage of either level differed, so no first
+differing stage was found in the new flow. The ECO, final and sign-off stages were not repeated
+whole, and R11 and R12 ran on one machine only.
 
 Not checked
 ===========

@@ -451,7 +451,7 @@ on the SRAM views are estimates, since those views are typical only.
      -
      - 0 router
      - 626 hold buffers (45.6 um2), 1,832.2
-       um2 of cells
+       um2 of cells, 262.6 mW
      - b11b62d
    * - X14
      - det_engine
@@ -482,7 +482,7 @@ Record                          Runs
 ``closure.rst``                 E8, T6, F1, X1 and G1, class by class
 ``hold.rst``                    G1's hold buffers by endpoint and cause, and
                                 the hold margin from G1's measured loss
-``repeat.rst``                  R1 to R10, the first stage that differs
+``repeat.rst``                  R1 to R12, the first stage that differs
 ``release.rst``                 X2 to X14 and G2 to G6, release 1.1
 ``scan.rst``                    scan chains against the stitching plan
 ``boundary.rst``                clock skew across the engine boundary
