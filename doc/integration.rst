@@ -483,7 +483,7 @@ timing figures after it then differ, as in one rebuild on another machine
 The views of release 1.0 are those built from G1. The flow of release 1.1
 has no step known to depend on the process, at the same pinned thread
 counts. Two builds of it on one machine gave the same databases byte for
-byte through the top's detailed routing and the engine's global routing, and the
+byte through the detailed routing of both levels, and the
 engine's ECO round repeated on another thread count. Runs on other machines
 were not compared.
 

@@ -207,14 +207,13 @@ Global placement            equal              equal
 Repair and detail place     equal              equal
 Clock tree and its repair   equal              equal
 Global route and guides     equal              equal
-Detailed route              equal              not compared
+Detailed route              equal              equal
 ==========================  =================  =================
 
 X14 ran the engine's ECO round of commit b11b62d on G6's routed engine with
 6 threads and wrote G6's ECO database byte for byte (``runs/release.rst``).
-R12's detailed routing had not ended when this record was written, and is
-not compared. No compared stage of either level differed, so no first
-differing stage was found in the new flow. The ECO, final and sign-off stages were not repeated
+No stage of either level differed, so no first differing stage was found
+in the new flow. The ECO, final and sign-off stages were not repeated
 whole, and R11 and R12 ran on one machine only.
 
 Not checked
