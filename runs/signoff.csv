@@ -2,18 +2,18 @@ name,figure,value
 det_engine,bench_cycles,8613
 det_engine,bench_latency_max_cycles,269
 det_engine,bench_throughput_bits_per_cycle,8
-det_engine,cell_area_um2,5267.78
+det_engine,cell_area_um2,5140.69
 det_engine,core_area_um2,9965.72
 det_engine,die_area_um2,10402
 det_engine,excepted_endpoints,0
 det_engine,exceptions,2
-det_engine,hold_slack_ns,0.014666
+det_engine,hold_slack_ns,0.009666
 det_engine,period_ns,1.176
-det_engine,power_mw,56.532
-det_engine,setup_slack_ns,0.017723
+det_engine,power_mw,56.1867
+det_engine,setup_slack_ns,0.02632
 det_engine,synth_cells,35024
 det_engine,timed_endpoints,16364
-det_engine,wire_length_um,172971
+det_engine,wire_length_um,170628
 det_top,bench_cycles,8613
 det_top,bench_latency_max_cycles,269
 det_top,bench_throughput_bits_per_cycle,8
