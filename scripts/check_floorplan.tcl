@@ -451,8 +451,10 @@ proc stitched_chains {path} {
     return $chains
 }
 
+# The placed database is checked against the placement-order plan. The
+# tree stage stitches the chains again and writes scan_plan.stil.
 rule chains {
-    set stitched [stitched_chains [setting FLOW_REPORTS]/scan_plan.stil]
+    set stitched [stitched_chains [setting FLOW_REPORTS]/scan_plan_placed.stil]
     set scan_flops 0
     foreach inst [$block getInsts] {
         if {[string match SDFH* [[$inst getMaster] getName]]} {

@@ -24,7 +24,9 @@ global_placement -skip_io -density $density -overflow 0.3
 # -----------------------------------------------------------------------------
 # Four chains on clk, each over a quarter of the flops from west to east.
 scan_stitch clk [port_names {scan_in*}] [port_names {scan_out*}]
-scan_plan_write [flow_setting FLOW_REPORTS]/scan_plan.stil scan_en
+# The placement order is kept for the floorplan check. The tree stage
+# stitches again and writes the final plan, scan_plan.stil.
+scan_plan_write [flow_setting FLOW_REPORTS]/scan_plan_placed.stil scan_en
 
 # -----------------------------------------------------------------------------
 # Pins

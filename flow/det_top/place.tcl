@@ -44,7 +44,9 @@ global_placement -density [flow_setting TOP_PLACE_DENSITY] -pad_left 1 -pad_righ
 # than the engines' longest. None may end on a synchronizer's first stage.
 scan_stitch clk  {scan_in[16] scan_in[17] scan_in[18]} {scan_out[16] scan_out[17] scan_out[18]} 5.0 *first_stage*
 scan_stitch hclk {scan_in[19]} {scan_out[19]} 5.0 *first_stage*
-scan_plan_write [flow_setting FLOW_REPORTS]/scan_plan.stil scan_en
+# The placement order is kept for the floorplan check. The tree stage
+# stitches again and writes the final plan, scan_plan.stil.
+scan_plan_write [flow_setting FLOW_REPORTS]/scan_plan_placed.stil scan_en
 write_checkpoint $checkpoints/4_1_global_place.odb
 
 # -----------------------------------------------------------------------------
