@@ -46,6 +46,18 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
+# The engine's timing view gives each output one clock-to-output arc, the
+# late one, for both analyses. Flat timing of run G7 found the early arrival
+# at the first top load 11 to 21 ps earlier at FF and 15 to 30 ps at SS,
+# 0.884 and 0.903 of the view's at the worst output. The view's early arcs
+# are derated to 0.84 (0.95 x 0.884) so that hold across the boundary is
+# timed no later than flat. Flat timing has no such cell, and an empty list
+# would derate every cell.
+set engine_timing_views [get_lib_cells -quiet */det_engine]
+if {[llength $engine_timing_views]} {
+    set_timing_derate -early -cell_delay 0.84 $engine_timing_views
+}
+
 # The reorder banks have a typical view only, so they carry twice the derate.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x21]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram7_64x21]
