@@ -380,7 +380,13 @@ Folder       Files                                   Corners and modes
 
 The timing models carry nominal delays and no source latency, so the SoC
 derates them like any other cell, and the top's models include the engines'
-models of the same mode and corner. The manifest (``manifest.txt``) lists
+models of the same mode and corner. A model gives each output one
+clock-to-output arc, taken from the late path, so its early arrival is
+optimistic. For the engine's model, flat timing found the early arrival at
+the first top load 0.884 of the model's at worst (FF, run G7), and the top's
+constraints derate the engine models' early arcs to 0.84. The same holds
+for the top's own model, whose factor was not measured: the SoC should time
+hold at the block's outputs with an early derate of its own or flat. The manifest (``manifest.txt``) lists
 every file with its size, the run that made it, the commit and its SHA-256,
 and the record of one read-back of each view by the tool that consumes it
 (OpenSTA, OpenROAD or KLayout), which must be free of errors and warnings.
@@ -464,7 +470,8 @@ Release  Commit     Run    Content
                            routing, the last hold repair on extracted
                            parasitics in an ECO stage at each level that
                            times port hold from each corner's reference
-                           pin, and no ``optimize_mirroring``
+                           pin, no ``optimize_mirroring``, and the engine
+                           models' early arcs derated to 0.84 at the top
 =======  =========  =====  ==================================================
 
 Release 1.1 keeps the ports, pins, outline, floorplan, scan ports and
@@ -484,8 +491,10 @@ The views of release 1.0 are those built from G1. The flow of release 1.1
 has no step known to depend on the process, at the same pinned thread
 counts. Two builds of it on one machine gave the same databases byte for
 byte through the detailed routing of both levels, and the
-engine's ECO round repeated on another thread count. Runs on other machines
-were not compared.
+engine's ECO round repeated on another thread count. The clean run G7 of
+the next commit repeated G6's engine through its ECO round and G6's top
+through detailed routing, and its top ECO round wrote run X13's database
+again. Runs on other machines were not compared.
 
 Not checked
 ===========

@@ -254,6 +254,19 @@ chain's clock and passed it with the new lengths (708, 708, 709, 135).
 
    FAIL chains: 4 chains (16 clk 708, 17 clk 708, 18 clk 709, 19 hclk 135), 2260 of 2260 scan flops on chains, checked against the scan plan, 3 faults {1 flops of chain 18 not on clk, first u_config.u_slave.taps\[13\]$_SDFFE_PN0P_} {chain 18 leaves the scan plan at stage 101} {chain 19 leaves the scan plan at stage 0}
 
+Since the tree stages stitch the chains again, the rule reads the
+placement-order plan, ``reports/scan_plan_placed.stil`` (commit b68a80c).
+Run X16 rebuilt G7's placement stages of both levels at that commit: the
+placed databases were equal (md5) to G7's, the rule passed at both levels,
+and ``chain_swapped``, planted on X16's placed engine with the new plan,
+failed it as below.
+
+.. code-block:: text
+
+   PASS chains: 4 chains (0 clk 981, 1 clk 982, 2 clk 981, 3 clk 982), 3926 of 3926 scan flops on chains, checked against the scan plan, 0 faults
+   PASS chains: 4 chains (16 clk 708, 17 clk 708, 18 clk 708, 19 hclk 136), 2260 of 2260 scan flops on chains, checked against the scan plan, 0 faults
+   FAIL chains: 4 chains (0 clk 981, 1 clk 982, 2 clk 981, 3 clk 982), 3926 of 3926 scan flops on chains, checked against the scan plan, 1 faults {chain 1 leaves the scan plan at stage 490}
+
 SLVT share
 ----------
 

@@ -1,5 +1,5 @@
 ========================================
-Release 1.1 Runs X2 to X14 and G2 to G6
+Release 1.1 Runs X2 to X15 and G2 to G7
 ========================================
 
 .. sectnum::
@@ -37,6 +37,10 @@ Kept nets routed without    ``flow/eco.tcl``                             576614c
 the tree's rules
 Port hold from each         ``flow/eco.tcl``, ``flow/eco_reference``     b11b62d
 corner's reference pin      ``.tcl``
+Floorplan check against     ``flow/det_*/*place.tcl``, ``scripts/``      b68a80c
+the placement-order plan    ``check_floorplan.tcl``
+Engine view's early arcs    ``constraints/det_top.*.sdc``                ee24ac7
+derated to 0.84 at the top
 ==========================  ===========================================  =======
 
 Scan links along the tree
@@ -742,3 +746,144 @@ In the engine the three sessions' pins lie within 0.4 ps, and X14's round
 wrote a database byte for byte equal to G6's ECO output, on 6 threads
 against G6's 8. The clean run of commit b11b62d is therefore expected to
 repeat G6's engine and to differ at the top from its ECO round on.
+
+Run G7
+======
+
+Run G7 is ``make signoff SIGNOFF_ARGS=--record`` in one invocation from a
+fresh clone of commit a640897 with an empty build folder, 8 threads a run,
+from 16:49:06 to 20:44:28 UTC (235 minutes), exit status 2. Both levels
+signed off. Two of the own checks failed, so release 1.1 was not cut on it.
+The verdict lines and the own checks' lines are below.
+
+.. code-block:: text
+
+   SIGNOFF PASS det_engine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS det_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   PASS flat func  slow  setup WNS    0.009 ns  TNS     0.000 ns  hold WNS    0.014 ns  TNS     0.000 ns  (extracted)
+   FAIL flat func  fast  setup WNS    0.190 ns  TNS     0.000 ns  hold WNS   -0.004 ns  TNS    -0.007 ns  (extracted)
+   PASS flat shift slow  setup WNS    2.894 ns  TNS     0.000 ns  hold WNS    0.023 ns  TNS     0.000 ns  (extracted)
+   FAIL flat shift fast  setup WNS    3.510 ns  TNS     0.000 ns  hold WNS   -0.004 ns  TNS    -0.007 ns  (extracted)
+   FAIL chains: 4 chains (0 clk 981, 1 clk 982, 2 clk 981, 3 clk 982), ... 4 faults {chain 0 leaves the scan plan at stage 0} ...
+   FAIL chains: 4 chains (16 clk 708, 17 clk 708, 18 clk 708, 19 hclk 136), ... 4 faults {chain 16 leaves the scan plan at stage 0} ...
+   SCAN PASS det_engine: 4 chains in planned order
+   SCAN PASS det_top: 20 chains in planned order
+   XCHECK PASS: no control output or state unknown from the end of reset through 10 sectors in 2 segments
+   PASS keepout_pins, PASS keepout_wires, every other check_floorplan rule passed at both levels
+   HOLD_BUFFERS det_engine 1100
+   HOLD_BUFFERS det_top 626
+   LATENCY PASS netlist
+
+Every database of G7 through the engine's ECO round and the top's detailed
+routing was equal (md5) to G6's, and the top's ECO output was equal to run
+X13's, so G7 repeats G6 and X13 exactly. The times of the stages, from the
+logs' dates, are below.
+
+==========================  ==========  ==========
+Stage                       Engine      Top
+==========================  ==========  ==========
+Synthesis to global route   15 min      15 min
+Detailed routing            51 min      38 min
+ECO round                   28 min      32 min
+Final stage and views       4 min       4 min
+Sign-off                    21 min      28 min
+Own checks                  14 min      the same
+==========================  ==========  ==========
+
+The own checks of both levels ran together after the top's sign-off, in
+14 minutes.
+
+The figures of G7 against G1 are below. Slack is the sign-off's, setup at
+SS and hold at FF; hold buffers are counted by ``make checks-hold``.
+
+=====================================  ====================  ====================
+Figure                                 G1                    G7
+=====================================  ====================  ====================
+Hold buffers, engine                   2,844 (207.4 um2)     1,100 (80.2 um2)
+Hold buffers, top                      6,211                 626 (45.6 um2)
+Setup slack, engine and top (ps)       +17.7 and +20.3       +26.3 and +29.6
+Hold slack, engine and top (ps)        +14.7 and +22.5       +9.7 and +3.2
+Flat hold at FF (ps)                   +11                   -4.2 (failed)
+Flat setup and hold at SS (ps)         +16 and +24           +9 and +14
+Cell area, engine and top (um2)        5,268 and 2,238       5,140.7 and 1,832.2
+Power, engine and top (mW)             56.5 and 264.2        56.19 and 262.65
+Wire length, engine and top (um)       172,971 and 157,932   170,628 and 150,027
+Static IR drop, engine and top         0.31% and 2.05%       0.31% and 2.04%
+=====================================  ====================  ====================
+
+The chains rule of ``scripts/check_floorplan.tcl`` checks the placed
+database against ``reports/scan_plan.stil``. Since the tree stages stitch
+the chains again and write that file anew, the placed order no longer
+matched it at either level. G6 had not reached the own checks, so this was
+first seen in G7. The placement stages now write their plan to
+``reports/scan_plan_placed.stil``, which the rule reads, and the tree
+stages keep writing the final plan (commit b68a80c).
+
+Flat timing at FF failed hold by 4.2 ps from ``u_engine0/u_llr.result[4]``
+to the write data of reorder bank ``g_lane[0].g_bank[1]``, where the top's
+sign-off with the engine's timing view found +18.3 ps. A second endpoint of
+the same output missed by 2.7 ps. Timed from the top's clock buffer that
+drives each engine's clock pin, the two paths compare as below (ps, FF).
+
+==============================  ===========  ===========
+Point                           View         Flat
+==============================  ===========  ===========
+``clkbuf_u_engine0_pin/Y``      146.8        145.1
+``u_engine0/out_data[4]``       328.8        306.8
+Data at the bank                398.3        375.8
+Hold slack                      +18.3        -4.2
+==============================  ===========  ===========
+
+The view gives each output one clock-to-output arc, the late one, so hold
+at the top is timed with the late path: 190.2 ps for ``out_data[4]``
+against 180.3 ps on the engine's own earliest path. The engine's first
+clock buffer, driven in the view session from an ideal port, also reads
+about 10 ps slower than in context. Measured over all 116 engine outputs at
+their first top load, flat arrival from the clock buffer was 0.884 to 0.951
+of the view's at FF (11 to 21 ps earlier) and 0.903 to 0.961 at SS (15 to
+30 ps earlier). The top's SDC now derates the view's early arcs to 0.84
+(0.95 x 0.884), so that the top's flow and sign-off time hold across the
+boundary no later than flat timing (commit ee24ac7). With it, an sta
+session of the top with the views on G7's sign-off netlist and parasitics
+reads -2.6 ps on the failing path, 1.6 ps above flat, from the slower
+downstream slews of the view's driver model; the ECO round's 8 ps hold
+margin covers that. The table's times come from sta sessions of the same
+kind, with the clock path expanded.
+
+Runs X15 and X16
+================
+
+Run X15 ran the top's ECO stage on G7's routed top (``6_2_detail_route.odb``)
+in a copy of G7's folder with the constraints of commit ee24ac7, 8 threads,
+followed by the final stage and the stream by hand. The round read the
+same port offsets as X13 (slow +14.1, fast -9.8 ps) and hold -59.2 ps on
+254 endpoints (X13: 239), added 177 hold buffer cells (63 insertions) and
+5 slew buffers, kept the wires of 11,791 of 12,145 signal nets, and ended
+with setup +16.8 ps and hold +3.2 ps (router 209, 8, 4, 0; 1,441 s). The
+untouched endpoints lost at most 7.6 ps of setup. ``signoff run
+signoff/det_top.toml --only slack,parasitics`` then passed both checks:
+setup +30.9 ps at SS and hold +3.2 ps at FF, with +20.4 ps on the bank
+input that flat timing had failed in G7. Flat timing on X15's sign-off
+netlist and parasitics, with G7's engine, passed in both modes at both
+corners, as below.
+
+.. code-block:: text
+
+   PASS flat func  fast  setup WNS    0.191 ns  TNS     0.000 ns  hold WNS    0.002 ns  TNS     0.000 ns  (extracted)
+   PASS flat func  slow  setup WNS    0.010 ns  TNS     0.000 ns  hold WNS    0.010 ns  TNS     0.000 ns  (extracted)
+   PASS flat shift fast  setup WNS    3.510 ns  TNS     0.000 ns  hold WNS    0.003 ns  TNS     0.000 ns  (extracted)
+   PASS flat shift slow  setup WNS    2.895 ns  TNS     0.000 ns  hold WNS    0.023 ns  TNS     0.000 ns  (extracted)
+
+The worst flat hold at FF is now +1.6 ps on the top's own scan link into
+``u_config.u_load.loaded``, the same as in G7, and the engine-to-top
+boundary of ``u_engine0`` reads +9.6 ps (G7: -4.2 ps). X15's final top
+holds 644 hold buffers (46.9 um2) by ``scripts/hold_buffers.tcl``, 18 more
+than G7's, 14 of them on reorder bank pins, and 1,833.6 um2 of cells by
+the final stage's report. The other checks of the top were not run on X15.
+In a clean run the derate also reaches the top's placement, tree and
+global-route repairs, so its databases will differ from X15's.
+
+Run X16 checked commit b68a80c on a copy of G7's folder: ``make
+det_engine-check`` and the top's floorplan check ran the placement stages
+of both levels again, which wrote databases equal (md5) to G7's, and the
+chains rule passed at both levels (``runs/checks.rst``, Scan chains).
