@@ -874,8 +874,10 @@ corners, as below.
    PASS flat shift fast  setup WNS    3.510 ns  TNS     0.000 ns  hold WNS    0.003 ns  TNS     0.000 ns  (extracted)
    PASS flat shift slow  setup WNS    2.895 ns  TNS     0.000 ns  hold WNS    0.023 ns  TNS     0.000 ns  (extracted)
 
-The worst flat hold at FF is now +1.6 ps on the top's own scan link into
-``u_config.u_load.loaded``, the same as in G7, and the engine-to-top
+The worst flat hold at FF is now +1.6 ps from ``scan_in[17]`` into
+``u_config.u_load.loaded``, the same as in G7, where the top's sign-off
+reads +12.3 ps: flat timing takes the port delays' reference pin from the
+registers of both levels (251.5 ps into the tree at FF). The engine-to-top
 boundary of ``u_engine0`` reads +9.6 ps (G7: -4.2 ps). X15's final top
 holds 644 hold buffers (46.9 um2) by ``scripts/hold_buffers.tcl``, 18 more
 than G7's, 14 of them on reorder bank pins, and 1,833.6 um2 of cells by
