@@ -1,5 +1,5 @@
 ========================================
-Release 1.1 Runs X2 to X15 and G2 to G7
+Release 1.1 Runs X2 to X17 and G2 to G7
 ========================================
 
 .. sectnum::
@@ -889,3 +889,26 @@ Run X16 checked commit b68a80c on a copy of G7's folder: ``make
 det_engine-check`` and the top's floorplan check ran the placement stages
 of both levels again, which wrote databases equal (md5) to G7's, and the
 chains rule passed at both levels (``runs/checks.rst``, Scan chains).
+
+Run X17 (stopped)
+=================
+
+Run X17 started ``make signoff`` at commit ee24ac7 in the copy of G7's
+folder used by X16, so that the engine's stages were taken as built and the
+top was built again from its floorplan with the derate in its constraints.
+It was stopped with the session, in the top's detailed routing. Its
+figures up to there, against G7's, are below.
+
+==================================  ==========  ==========
+Top stage                           G7          X17
+==================================  ==========  ==========
+Hold buffers inserted at the tree   265         394
+Hold buffers inserted at global     111         141
+routing
+Setup at global routing (ps)        -12.3       -11.4
+Hold at global routing, fast (ps)   +12.0       +11.9
+Cell area at global routing (um2)   1,820.3     1,830.2
+==================================  ==========  ==========
+
+The derate costs about 160 hold buffers before routing, on the paths from
+the engines' outputs, and no setup at global routing.

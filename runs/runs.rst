@@ -514,6 +514,18 @@ on the SRAM views are estimates, since those views are typical only.
      -
      - placed databases equal to G7's
      - b68a80c
+   * - X17
+     - det_top
+     - top rebuilt with the derate on G7's
+       engine, stopped in detailed routing
+     - -11.4
+     - -135.5
+     - +11.9
+     - 0
+     -
+     - 535 hold buffers inserted before
+       routing, 1,830.2 um2 of cells
+     - ee24ac7
 
 Records
 =======
@@ -533,7 +545,7 @@ Record                          Runs
 ``hold.rst``                    G1's hold buffers by endpoint and cause, and
                                 the hold margin from G1's measured loss
 ``repeat.rst``                  R1 to R12, the first stage that differs
-``release.rst``                 X2 to X15 and G2 to G7, release 1.1
+``release.rst``                 X2 to X17 and G2 to G7, release 1.1
 ``scan.rst``                    scan chains against the stitching plan
 ``boundary.rst``                clock skew across the engine boundary
 ``mutants.rst``                 the verdict on engine mutant 98
