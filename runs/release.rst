@@ -774,8 +774,15 @@ The verdict lines and the own checks' lines are below.
    HOLD_BUFFERS det_top 626
    LATENCY PASS netlist
 
-Every database of G7 through the engine's ECO round and the top's detailed
-routing was equal (md5) to G6's, and the top's ECO output was equal to run
+The engine's rows of ``runs/signoff.csv`` were renewed from G7 (commit
+f8b71c6), and ``signoff run signoff/det_engine.toml --release`` on G7's
+engine in the project folder then passed 29 checks, the lock and the record
+included (``SIGNOFF PASS det_engine: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults``). The top's rows still give G1, since G7
+is not the release.
+
+Every database of G7 through the engine's final stage and the top's
+detailed routing was equal (md5) to G6's, and the top's ECO output was equal to run
 X13's, so G7 repeats G6 and X13 exactly. The times of the stages, from the
 logs' dates, are below.
 
