@@ -18,9 +18,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # -----------------------------------------------------------------------------
 # Mode
 # -----------------------------------------------------------------------------
-# Scan shift: every scan flop takes its scan input and every clock gate is
-# open. The engine has no test_mode port, so scan_en alone sets the mode.
-set_case_analysis 1 [get_ports scan_en]
+# Scan shift: every scan flop takes its scan input. The engine has no
+# test_mode port, so scan_en alone sets the mode. It is held on the scan
+# flops' SE pins and not on the port, because OpenSTA passes no rising edge
+# through a clock gate whose SE is held at 1, which would leave every flop
+# behind a gate unclocked. The gates take scan_en as a timed input. A
+# netlist before scan insertion has no scan flop to hold.
+set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
+if {[llength $scan_enables]} {
+    set_case_analysis 1 $scan_enables
+}
 
 # -----------------------------------------------------------------------------
 # Drivers and loads
@@ -65,8 +72,8 @@ set_input_delay  {*}$clk_outside -min 0   [get_ports llr_room]
 set_output_delay {*}$clk_outside -max 700 $east_outputs
 set_output_delay {*}$clk_outside -min 0   $east_outputs
 
-# Reset and scan enable, south edge. The scan enable is held above, and its
-# delay stands for the budget that the top gives it.
+# Reset and scan enable, south edge. The scan enable's delay stands for the
+# budget that the top gives it.
 set_input_delay  {*}$clk_outside -max 400 [get_ports {rst_n scan_en}]
 set_input_delay  {*}$clk_outside -min 0   [get_ports {rst_n scan_en}]
 

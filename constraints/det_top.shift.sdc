@@ -23,8 +23,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # -----------------------------------------------------------------------------
 # Scan shift: the tester holds test mode on for the whole test.
 set_case_analysis 1 [get_ports test_mode]
-# Scan shift: every scan flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Scan shift: every scan flop takes its scan input. scan_en is held on the
+# scan flops' SE pins and not on the port, because OpenSTA passes no rising
+# edge through a clock gate whose SE is held at 1, which would leave every
+# flop behind a gate unclocked. The gates take scan_en as a timed input.
+# A netlist before scan insertion has no scan flop to hold.
+set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
+if {[llength $scan_enables]} {
+    set_case_analysis 1 $scan_enables
+}
 # Scan shift: the tester holds the detector reset released while the chains
 # shift. In test mode rst_n passes the synchronizers and gates smp_ready and
 # llr_valid and llr_data, and a port-to-port path cannot fit in the two half
@@ -91,8 +98,7 @@ set_input_delay  {*}$clk_outside -min 0    $clk_scan_in
 set_output_delay {*}$clk_outside -max 5000 $clk_scan_out
 set_output_delay {*}$clk_outside -min 0    $clk_scan_out
 
-# Scan enable. Each mode holds it by case analysis, and the flow releases it
-# so that shift paths are repaired too.
+# Scan enable, into the clock gates and the engines
 set_input_delay  {*}$clk_outside -max 5000 [get_ports scan_en]
 set_input_delay  {*}$clk_outside -min 0    [get_ports scan_en]
 

@@ -121,6 +121,7 @@ module det_ahb_slave
   // ---------------------------------------------------------------------------
 
   logic request_busy;
+  logic taken;
   logic refused;
   logic error_first;
   logic commit_target;
@@ -130,7 +131,7 @@ module det_ahb_slave
 
   // A load that the detector asks for counts as a request from the moment
   // the ask is seen, so the registers stay frozen through the guard.
-  assign request_busy = request | acknowledge_sync | pending | ask_sync;
+  assign request_busy = request | taken | acknowledge_sync | pending | ask_sync;
 
   // Configuration writes are refused on the request state of the data phase
   // itself, so no write can land after the held copy has been taken.
@@ -180,11 +181,18 @@ module det_ahb_slave
   // ---------------------------------------------------------------------------
 
   logic                   idle;
-  logic                   start;
+  logic                   take;
+  logic                   request_next;
   logic [GUARD_WIDTH-1:0] idle_count;
 
-  assign idle  = ~request & ~acknowledge_sync;
-  assign start = hresetn & idle & (idle_count == GUARD_LAST) & (pending | apply | ask_sync);
+  // hresetn may fall at any time, so it reaches neither the held copy's
+  // enable nor, at the edge that writes the held copy, the request. The held
+  // copy is written one edge before the request rises, and the request rises
+  // only if hresetn was high at both edges. A reset at either edge leaves a
+  // whole held copy and at most a request cut short.
+  assign idle         = ~request & ~taken & ~acknowledge_sync;
+  assign take         = idle & (idle_count == GUARD_LAST) & (pending | apply | ask_sync);
+  assign request_next = hresetn & (taken | (request & ~acknowledge_sync));
 
   always_ff @(posedge hclk) begin
     if (!hresetn || !idle) begin
@@ -196,18 +204,24 @@ module det_ahb_slave
 
   // An apply during the guard waits in pending and already reads as REQUEST
   always_ff @(posedge hclk) begin
-    request <= hresetn & (start | (request & ~acknowledge_sync));
-    pending <= hresetn & ~start & (pending | apply);
+    taken   <= hresetn & take;
+    request <= request_next;
+    pending <= hresetn & ~take & (pending | apply);
   end
 
-  // The held copy has no reset and changes only as the request rises. No
-  // write can complete in that cycle, since REQUEST is already high for an
-  // ask or a pending apply, and an apply writes neither register.
+  // The held copy has no reset and changes only one edge before the request
+  // rises. No write can complete at that edge, since REQUEST is already high
+  // for an ask or a pending apply, and an apply writes neither register.
   always_ff @(posedge hclk) begin
-    if (start) begin
+    if (take) begin
       held_taps    <= taps;
       held_quarter <= quarter;
     end
+  end
+
+  // Held copy never written as the request rises or while it is high
+  always_ff @(posedge hclk) begin
+    assert (!(take && (request || request_next)));
   end
 
   // ---------------------------------------------------------------------------

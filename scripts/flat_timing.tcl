@@ -178,22 +178,10 @@ set ::clock_tree_built [expr {$source eq "final"}]
 if {[catch {
     read_sdc $sdc
 
-    # OpenSTA passes no rising edge through an ICG whose SE is held at 1, so
-    # in the shift mode every register behind a clock gate would go
-    # unclocked. scan_en is held at 1 on the scan flops' SE pins instead of
-    # the port, and reaches the clock gates as a timed input.
-    if {$mode eq "shift"} {
-        unset_case_analysis [get_ports scan_en]
-        set scan_enables {}
-        foreach pin [get_pins -hierarchical */SE] {
-            if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
-                lappend scan_enables $pin
-            }
-        }
-        if {![llength $scan_enables]} {
-            error "no scan flop SE pin found"
-        }
-        set_case_analysis 1 $scan_enables
+    # The shift SDC holds scan_en on the scan flops' SE pins and holds
+    # nothing where it finds no scan flop.
+    if {$mode eq "shift" && ![llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]]} {
+        error "no scan flop found"
     }
 
     # The engine's own constraints give its SRAMs twice the derate, since they

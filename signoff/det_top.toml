@@ -108,7 +108,7 @@ reason = "SECTORS count in Gray code from a register, one bit changing per secto
 [[crossing]]
 scheme = "qualified"
 from   = ["u_config.u_slave.held_taps", "u_config.u_slave.held_quarter"]
-reason = "held copy, written only as the request rises and unchanged until the acknowledge is seen, and loaded only with an enable built from the output of u_config.u_request_sync"
+reason = "held copy, written only one hclk edge before the request rises and unchanged until the acknowledge is seen, and loaded only with an enable built from the output of u_config.u_request_sync"
 
 # -----------------------------------------------------------------------------
 # Power
