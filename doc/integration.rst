@@ -121,6 +121,9 @@ Clock      Edge   Function    Shift     Setup         Hold          Domain
                   (2.5 ns)                                          registers
 =========  =====  ==========  ========  ============  ============  ==================
 
+Either clock may run below its rated frequency, provided ``clk`` is at least
+as fast as ``hclk``.
+
 Each engine builds its own ``clk`` tree from its clock pin, and the top
 balances the engines' pins, its own registers and the reorder banks against
 the engines' insertion delay. Every path between the domains passes a
@@ -138,9 +141,13 @@ The block has one reset per clock domain, both active low. The sequence below
 brings it up from power-on.
 
 1. Start ``clk`` and ``hclk`` with ``rst_n`` and ``hresetn`` low.
-2. Hold ``hresetn`` low for at least one rising edge of ``hclk``, and release
-   it synchronously to ``hclk``. A transfer in the first ``hclk`` cycle after
-   the release is served.
+   ``smp_ready``, ``llr_valid`` and ``llr_data`` are undefined until just
+   after the second rising edge of ``clk``, so the iteration buffer and the
+   LDPC decoder must take no beat at the first two edges.
+2. Hold ``hresetn`` low until ``hclk`` has made at least two rising edges
+   after the fifth rising edge of ``clk``, and release it synchronously to
+   ``hclk``. A transfer in the first ``hclk`` cycle after the release is
+   served.
 3. Write TAPS and QUARTER if the reset values (taps 4, 12, 12, 4 and 64
    windows per quarter) are not wanted.
 4. Hold ``rst_n`` low for at least four ``clk`` cycles with ``clk`` running,
@@ -397,7 +404,8 @@ Latency and throughput
 
 The latency bound is 272 ``clk`` cycles from the input handshake of a symbol
 to the output handshake of its LLRs, with ``llr_ready`` held high and no gap
-in ``smp_valid`` inside a sector. The throughput is at least 7.99 bits per
+in ``smp_valid`` inside a sector, nor in the 128 beats that follow it once the
+first of them is taken. The throughput is at least 7.99 bits per
 cycle between the first and last output handshake of back-to-back sectors.
 Both are measured by the testbench's workload run (16 sectors of 512 beats
 on the reset taps) with ``scripts/latency.sh``, which prints the two figures

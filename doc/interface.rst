@@ -112,9 +112,12 @@ high.
 Timing at the ports
 -------------------
 
-With ``llr_ready`` held high and no gap in ``smp_valid`` inside a sector, the
-output handshake of every symbol follows its input handshake by at most 272
-cycles. Back-to-back sectors are taken without a bubble, and in that workload
+With ``llr_ready`` held high and no gap in ``smp_valid`` inside a sector, nor
+in the 128 beats that follow it once the first of them is taken, the output
+handshake of every symbol follows its input handshake by at most 272 cycles.
+The last two windows of a sector leave only after those 128 beats, so the
+iteration buffer must not hold them back for the earlier sector's LLRs.
+Back-to-back sectors are taken without a bubble, and in that workload
 the output carries 8 bits per cycle between its first and last handshake.
 
 While the engines still run periods for earlier sectors (up to three flush
@@ -171,7 +174,9 @@ SECTORS       Sectors whose last LLR beat has left the LLR port since the
 
 LOADED, EMPTY, SECTORS and the detector's ask and acknowledge cross from
 ``clk`` to ``hclk`` through two-stage synchronizers, so they follow the
-detector by up to four ``hclk`` cycles. SECTORS crosses in Gray code, so every
+detector by up to four ``hclk`` cycles, counted from the ``clk`` edge at which
+the detector's register changes (the load for LOADED, the edge after the
+handshake for EMPTY and SECTORS). SECTORS crosses in Gray code, so every
 read returns a count that the detector has held. The detector reset clears it
 in one step, and a read within four ``hclk`` cycles of that clear may return
 any value.
@@ -238,7 +243,8 @@ Event                                Outcome
                                      discarded with every other symbol and LLR in flight. No
                                      transfer completes from the fourth edge on while ``rst_n``
                                      is low. Registers keep their values. LOADED and SECTORS
-                                     read 0 within four ``hclk`` cycles.
+                                     read 0 once six ``clk`` cycles and four ``hclk`` cycles
+                                     have passed after the fall.
 ``rst_n`` rises                      ``smp_ready`` and ``llr_valid`` stay low. The detector asks
                                      for a load. REQUEST rises when the slave sees the ask, and
                                      the request follows once the handshake has been idle for

@@ -359,7 +359,8 @@ Latency
 
 The latency bound is 272 cycles from the input handshake of a symbol to the
 output handshake of its LLRs, with ``llr_ready`` held high and no gap in
-``smp_valid`` inside a sector. Gaps between sectors are allowed. The LLRs of
+``smp_valid`` inside a sector, nor in the 128 beats that follow it once the
+first of them is taken. Gaps between sectors are allowed. The LLRs of
 window q need the samples of windows q+1 and q+2, so a gap inside a sector
 delays the symbols before it by the length of the gap.
 
