@@ -205,7 +205,11 @@ shift      1              1            1          100 MHz and 100 MHz
 =========  =============  ===========  =========  ======================
 
 In the shift mode every clock gate is open through its test enable, which is
-``scan_en``. No capture mode (``test_mode`` at 1 and ``scan_en`` at 0) is
+``scan_en``. The shift constraints hold ``scan_en`` at 1 on the scan flops'
+SE pins and not on the port, because static timing passes no clock through a
+clock gate whose test enable is held by case analysis. The clock gates take
+``scan_en`` as a timed input, so every flop is clocked in the shift SDC and
+in the shift timing models. No capture mode (``test_mode`` at 1 and ``scan_en`` at 0) is
 constrained, so the timing of capture cycles rests on the paths of the
 functional mode and has not been checked on its own.
 
@@ -393,7 +397,10 @@ optimistic. For the engine's model, flat timing found the early arrival at
 the first top load 0.884 of the model's at worst (FF, run G7), and the top's
 constraints derate the engine models' early arcs to 0.84. The same holds
 for the top's own model, whose factor was not measured: the SoC should time
-hold at the block's outputs with an early derate of its own or flat. The manifest (``manifest.txt``) lists
+hold at the block's outputs with an early derate of its own or flat. The
+shift models of both levels carry a setup and a hold check on every scan
+input and a clock-to-output arc on every scan output, at both corners, which
+the read-back requires. The manifest (``manifest.txt``) lists
 every file with its size, the run that made it, the commit and its SHA-256,
 and the record of one read-back of each view by the tool that consumes it
 (OpenSTA, OpenROAD or KLayout), which must be free of errors and warnings.

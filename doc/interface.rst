@@ -34,7 +34,8 @@ Port               Dir    Width  Clock   Function
 ``llr_ready``      in     1      clk     LLR beat taken when high with llr_valid
 ``llr_data``       out    80     clk     four lanes of 20 bits
 ``hclk``           in     1              AHB clock
-``hresetn``        in     1      hclk    AHB reset, active low, released on hclk
+``hresetn``        in     1      hclk    AHB reset, active low, asserted at any time,
+                                         released on hclk
 ``hsel``           in     1      hclk    slave select
 ``haddr``          in     12     hclk    byte address
 ``htrans``         in     2      hclk    transfer type
@@ -215,7 +216,8 @@ Meeting requests
 Configuration
 -------------
 
-When the request rises, the slave takes the held copy of TAPS and QUARTER. The
+One ``hclk`` cycle before the request rises, the slave takes the held copy of
+TAPS and QUARTER. The
 ``clk`` side lets the sector in progress at its input finish, stops accepting,
 waits until every engine is empty, copies the held values, rebuilds the level
 table, acknowledges and resumes. Every sector taken before the load uses the

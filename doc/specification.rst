@@ -401,9 +401,14 @@ Configuration
 -------------
 
 Registers live in the ``hclk`` domain. Configuration crosses to ``clk`` by a
-four-phase request and acknowledge. When the ``hclk`` side raises the request
-it also loads a held copy of the taps and the quarter length, a register
-without reset that nothing else writes. The ``clk`` side copies the held copy
+four-phase request and acknowledge. One ``hclk`` edge before the ``hclk`` side
+raises the request, it loads a held copy of the taps and the quarter length, a
+register without reset that nothing else writes. ``hresetn`` reaches neither
+the held copy's enable nor, at that edge, the request, and the request rises
+only if ``hresetn`` was high at both edges, so an ``hresetn`` that falls at
+either edge leaves a whole held copy. An assertion in the slave checks in
+simulation that the held copy is never written at an edge at which the request
+is high or rises. The ``clk`` side copies the held copy
 into its working registers before it acknowledges, and only the ``hclk`` side
 raises a request. A write of 1 to the APPLY bit raises one, and so does a load
 that the ``clk`` side asks for after a detector reset, by a synchronized
@@ -434,8 +439,8 @@ The ``clk`` side loads in a cycle where ``request`` is seen high,
 ``acknowledge`` is low and ``drained`` is high. In that cycle the quarter
 length and the 16 levels, built from the held taps, are written, and
 ``loaded`` and ``acknowledge`` rise. ``levels`` and ``quarter`` change at no
-other time. The held copy stays unchanged from the request's rise until the
-``hclk`` side has seen ``acknowledge`` fall, so the level table works straight
+other time. The held copy stays unchanged from the edge before the request's
+rise until the ``hclk`` side has seen ``acknowledge`` fall, so the level table works straight
 from it, and the path from the held copy to the working registers needs a
 bound of one ``clk`` period, where the synchronizer gives at least two.
 
@@ -560,10 +565,12 @@ synchronizers uses a synchronous reset.
 
 An AHB reset alone returns the registers to their reset values, returns the
 ``hclk`` side of the handshake to idle, and leaves the detector running on its
-loaded configuration until the next apply. ``hresetn`` is released
-synchronously to ``hclk`` by the AHB system, so it is used as a synchronous
-reset without a second synchronizer, and a transfer in the first cycle after
-its release is served. Each side of the handshake returns to idle on its own
+loaded configuration until the next apply. ``hresetn`` may fall at any time
+and is released synchronously to ``hclk`` by the AHB system, so it is used as
+a synchronous reset without a second synchronizer, and a transfer in the first
+cycle after its release is served. No ``hclk`` flop that the ``clk`` side
+samples, nor its enable, takes ``hresetn`` at the edge that writes the held
+copy (`Configuration`_). Each side of the handshake returns to idle on its own
 reset, so a reset of either domain can neither start a load nor tear one.
 After ``hresetn`` the ``hclk`` side waits its eight idle cycles before any
 request, as in `Configuration`_.

@@ -188,6 +188,41 @@ if {$read eq "model"} {
     }
     set summary [format "%s %s timing model: %d ports linked in a wrapper, worst setup slack %.1f ps at SS and %.1f ps at FF" \
         $design $mode [llength [get_ports *]] $slow_setup $fast_setup]
+
+    # Scan ports in the shift mode: a setup and a hold check on every scan
+    # input and a clock-to-output arc on every scan output, at both corners,
+    # against whichever clock the model gives them.
+    if {$mode eq "shift"} {
+        set scan_inputs  [get_ports -quiet scan_in*]
+        set scan_outputs [get_ports -quiet scan_out*]
+        if {![llength $scan_inputs] || [llength $scan_inputs] != [llength $scan_outputs]} {
+            error "handoff: the model of $design has [llength $scan_inputs] scan inputs and [llength $scan_outputs] scan outputs"
+        }
+        foreach clock [all_clocks] {
+            set_input_delay  0 -clock $clock -add_delay $scan_inputs
+            set_output_delay 0 -clock $clock -add_delay $scan_outputs
+        }
+        set missing {}
+        foreach {direction ports} [list -from $scan_inputs -to $scan_outputs] {
+            foreach port $ports {
+                foreach side {max min} {
+                    foreach corner {slow fast} {
+                        sta::redirect_string_begin
+                        report_checks $direction $port -path_delay $side -scenes $corner -format end
+                        set report [sta::redirect_string_end]
+                        if {![regexp -line {^\S+\s+(?:\(\S+\)\s+)?-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+} $report]} {
+                            lappend missing "[get_full_name $port] $side $corner"
+                        }
+                    }
+                }
+            }
+        }
+        if {[llength $missing]} {
+            error "handoff: the shift model of $design lacks [llength $missing] of its [expr {4 * ([llength $scan_inputs] + [llength $scan_outputs])}] scan port checks, first {[lrange $missing 0 5]}"
+        }
+        append summary [format ", setup and hold on all %d scan inputs and clock-to-output on all %d scan outputs at both corners" \
+            [llength $scan_inputs] [llength $scan_outputs]]
+    }
 }
 
 # -----------------------------------------------------------------------------
