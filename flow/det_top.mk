@@ -205,7 +205,7 @@ TOP_PICTURE      := $(TOP_DIR)/reports/det_top.png
 $(eval $(call top_tree_stage,cts,$(TOP_PLACED),$(TOP_CTS),flow/det_top/cts.tcl,$(TOP_ENGINE_LIB) flow/scan_replace.tcl))
 $(eval $(call top_tree_stage,global_route,$(TOP_CTS),$(TOP_GLOBAL_ROUTE),flow/det_top/global_route.tcl,$(TOP_ENGINE_LIB)))
 $(eval $(call top_tree_stage,detail_route,$(TOP_GLOBAL_ROUTE),$(TOP_ROUTED),flow/det_top/detail_route.tcl,$(TOP_ENGINE_LIB)))
-$(eval $(call top_tree_stage,eco,$(TOP_ROUTED),$(TOP_ECO),flow/det_top/eco.tcl,$(TOP_ENGINE_LIB) flow/eco.tcl flow/extract.tcl flow/eco_reference.tcl))
+$(eval $(call top_tree_stage,eco,$(TOP_ROUTED),$(TOP_ECO),flow/det_top/eco.tcl,$(TOP_ENGINE_LIB) flow/eco.tcl flow/extract.tcl flow/eco_reference.tcl flow/eco_flat_reference.tcl))
 $(eval $(call top_tree_stage,finish,$(TOP_ECO),$(TOP_FINAL),flow/det_top/finish.tcl,$(TOP_ENGINE_LIB) constraints/det_top.shift.sdc))
 
 # The final DEF is streamed with the platform's layer map. Each engine takes

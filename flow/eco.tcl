@@ -42,7 +42,7 @@ proc eco_arrival {pin clock corner} {
     return [dict get $arrivals $clock $corner]
 }
 
-proc eco_port_references {database spef constrain summary} {
+proc eco_port_references {database spef constrain summary {flat {}}} {
     array unset ::clock_arrival::chosen
     {*}$constrain
     set here [dict create]
@@ -88,6 +88,18 @@ proc eco_port_references {database spef constrain summary} {
         }
     }
 
+    # Flat pins of each corner, where the level has them, in seconds from
+    # this session's pin
+    set flat_offsets [dict create]
+    if {[llength $flat]} {
+        set flat_offsets [{*}$flat $corners $here $spef]
+        dict for {clock differences} $flat_offsets {
+            foreach difference $differences {
+                dict lappend offsets $clock $difference
+            }
+        }
+    }
+
     # An earlier pin there launches input data earlier, and a later one
     # requires output data later; both shorten hold.
     set file [file rootname $spef]_constraints.sdc
@@ -113,6 +125,11 @@ proc eco_port_references {database spef constrain summary} {
     dict for {clock differences} $offsets {
         puts $summary [format "%-10s %s from %s, other corners' pins %s ps" ports $clock \
             [get_full_name [dict get $here $clock]] \
+            [join [lmap corner $corners difference [lrange $differences 0 [llength $corners]-1] {
+                format "%s %+.1f" $corner [expr {$difference * 1e12}]}] ", "]]
+    }
+    dict for {clock differences} $flat_offsets {
+        puts $summary [format "%-10s %s flat pins %s ps" ports $clock \
             [join [lmap corner $corners difference $differences {
                 format "%s %+.1f" $corner [expr {$difference * 1e12}]}] ", "]]
     }
@@ -393,8 +410,9 @@ proc eco_violations {drc_report} {
 # -----------------------------------------------------------------------------
 # One repair round on the routed database of FLOW_INPUT. report_stage is the
 # level's stage report, design_repair its repair_design command, if any, and
-# settings holds setup_margin, hold_margin, fill_cells and route_iters. A
-# database without misses passes through unchanged.
+# settings holds setup_margin, hold_margin, fill_cells and route_iters, and
+# may hold flat_reference, a command that gives the flat port reference pins'
+# offsets. A database without misses passes through unchanged.
 proc eco_round {report_stage design_repair settings {round 1} {input ""}} {
     set block   [ord::get_db_block]
     set output  [flow_setting FLOW_OUTPUT]
@@ -417,7 +435,8 @@ proc eco_round {report_stage design_repair settings {round 1} {input ""}} {
 
     set before_spef [file rootname $output]_before_$round.spef
     eco_extract $input $before_spef
-    eco_port_references $input $before_spef [dict get $settings constrain] $summary
+    set flat [expr {[dict exists $settings flat_reference] ? [dict get $settings flat_reference] : {}}]
+    eco_port_references $input $before_spef [dict get $settings constrain] $summary $flat
     set before [eco_misses]
     puts $summary [format "%-10s %s" before $before]
     utl::info FLW 90 "eco: misses before repair: $before"
