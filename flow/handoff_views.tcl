@@ -111,18 +111,20 @@ if {$view eq "sdc"} {
 # -----------------------------------------------------------------------------
 # write_timing_model counts a port's driving cell into every arc (about 25 ps
 # on the clock port), so the model is written from the hand-off SDC with its
-# drivers and loads left out.
+# drivers and loads left out. Its derates are left out too, since the model
+# carries nominal delays, and the top's derate of the engine models names
+# each corner's library, of which this session loads one.
 set timing_sdc $output.timing.sdc
 set channel [open [flow_setting FLOW_SDC]]
 set kept {}
 foreach line [split [read $channel] "\n"] {
-    if {![regexp {^set_(driving_cell|load) } $line]} {
+    if {![regexp {^set_(driving_cell|load|timing_derate) } $line]} {
         lappend kept $line
     }
 }
 close $channel
-if {[regexp {set_(driving_cell|load)} [join $kept "\n"]]} {
-    error "handoff: [flow_setting FLOW_SDC] sets a driver or load that the filter missed"
+if {[regexp {set_(driving_cell|load|timing_derate)} [join $kept "\n"]]} {
+    error "handoff: [flow_setting FLOW_SDC] sets a driver, load or derate that the filter missed"
 }
 set channel [open $timing_sdc w]
 puts $channel [join $kept "\n"]
