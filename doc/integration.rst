@@ -223,15 +223,18 @@ The 20 chains are listed below. Chain lengths are in flops.
 ========  ======  =====================================  =======  ==============
 Chains    Clock   Flops                                  Length   Run
 ========  ======  =====================================  =======  ==============
-0 to 15   clk     chain c of ``u_engine<k>`` is          981 or   F1
+0 to 15   clk     chain c of ``u_engine<k>`` is          981 or   F1, G8
                   chain 4k + c                           982
-16 to 18  clk     the top's ``clk`` flops, by x          708      F1
+16 to 18  clk     the top's ``clk`` flops, by x          708      F1, G8
                   position
-19        hclk    the top's ``hclk`` flops               136      F1
+19        hclk    the top's ``hclk`` flops               137      G8 (136 in
+                                                                  F1)
 ========  ======  =====================================  =======  ==============
 
 Engine chains 0 and 2 hold 981 flops and chains 1 and 3 hold 982, as the
-chain trace of each level's final stage found them in run F1. The top's
+chain trace of each level's final stage found them in runs F1 and G8.
+Chain 19 gained the ``hclk`` flop that delays the configuration request
+by one edge (commit ``30ddf64``). The top's
 2,124 ``clk`` flops are split over three chains, so that no top chain is
 longer than an engine chain. The longest chain sets the shift load at 982
 cycles, 9.82 us at 100 MHz.
@@ -367,7 +370,8 @@ Hand-off views
 sign-off runs of both levels, and rebuilds none of them. The slow corner
 (``ss``) is SS at 0.63 V and 100 C with maximum RC, and the fast corner
 (``ff``) is FF at 0.77 V and 0 C with minimum RC. The views of release 1.0
-were built from the databases and sign-off runs of run G1.
+were built from the databases and sign-off runs of run G1, and those of
+commit ``ec54457`` from run G8.
 
 ===========  ======================================  ==============================
 Folder       Files                                   Corners and modes
@@ -437,38 +441,41 @@ have no scan. Netlists are simulated with zero delay.
 Measured figures
 ================
 
-The physical figures of the final run G1, which equal those of run F1, are
-listed below with their plan or bound. Earlier runs are recorded in the run table.
+The physical figures of run G1 (release 1.0, equal to those of run F1)
+and of run G8 (the hand-off of commit ``ec54457``) are listed below with
+their plan or bound. Earlier runs are recorded in the run table.
 
-==============================  ==========  ==================  ============  ================
-Figure                          Level       Plan or bound       Measured      Run
-==============================  ==========  ==================  ============  ================
-Die area                        det_engine  at most 10,500 um2  10,402.0 um2  G1
-Die area                        det_top     at most 74,500 um2  73,107.0 um2  G1
-Utilization at placement        det_engine  54% start           54.1%         G1, placement
-Utilization with macros         det_top     none                62.1%         G1
-``clk`` insertion delay, SS     det_engine  none                237 ps        G1
+==============================  ==========  ==================  ============  ============
+Figure                          Level       Plan or bound       G1            G8
+==============================  ==========  ==================  ============  ============
+Die area                        det_engine  at most 10,500 um2  10,402.0 um2  10,402.0 um2
+Die area                        det_top     at most 74,500 um2  73,107.0 um2  73,107.0 um2
+Utilization of the engine       det_engine  54% start           54.1%         54.0%
+                                                                (placed)      (floorplan)
+Utilization with macros         det_top     none                62.1%         61.5%
+``clk`` insertion delay, SS     det_engine  none                237 ps        237.1 ps
 (mean at registers)
-``clk`` skew at registers, SS   det_engine  none                28 ps         G1
-``clk`` insertion delay, SS     det_top     none                472.7 ps      G1
+``clk`` skew at registers, SS   det_engine  none                28 ps         28.7 ps
+``clk`` insertion delay, SS     det_top     none                472.7 ps      430.7 ps
 (mean at registers)
-``clk`` skew at registers, SS   det_top     none                54.2 ps       G1
-``hclk`` insertion delay, SS    det_top     none                100.8 ps      G1
-``hclk`` skew at registers, SS  det_top     none                10.3 ps       G1, final stage
-Setup slack, func, SS           det_engine  0 ps or more        +17.7 ps      G1
-Setup slack, func, SS           det_top     0 ps or more        +20.3 ps      G1
-Hold slack, func, FF            det_engine  0 ps or more        +14.7 ps      G1
-Hold slack, func, FF            det_top     0 ps or more        +22.5 ps      G1
-Static IR drop, worst rail      det_engine  at most 0.5%        0.31%         G1
-Static IR drop, worst rail      det_top     at most 2.5%        2.05%         G1
-==============================  ==========  ==================  ============  ================
+``clk`` skew at registers, SS   det_top     none                54.2 ps       51.5 ps
+``hclk`` insertion delay, SS    det_top     none                100.8 ps      101.9 ps
+``hclk`` skew at registers, SS  det_top     none                10.3 ps       6.9 ps
+Setup slack, func, SS           det_engine  0 ps or more        +17.7 ps      +26.3 ps
+Setup slack, func, SS           det_top     0 ps or more        +20.3 ps      +8.2 ps
+Hold slack, func, FF            det_engine  0 ps or more        +14.7 ps      +9.7 ps
+Hold slack, func, FF            det_top     0 ps or more        +22.5 ps      +9.6 ps
+Static IR drop, worst rail      det_engine  at most 0.5%        0.31%         0.31%
+Static IR drop, worst rail      det_top     at most 2.5%        2.05%         2.04%
+==============================  ==========  ==================  ============  ============
 
-The figures come from the sign-off runs of both levels in run G1, except
-the two marked with a stage, which come from the flow's reports. Both runs
-ended in ``SIGNOFF PASS``. The top's IR drop was taken with the feed points
-of the current bump lattice. The top's utilization counts cells, taps and
-macros over the core. Timing, power and IR-drop figures rest on the
-typical-only SRAM views and are estimates.
+The figures come from the sign-off runs of both levels in each run, except
+the clock rows, which come from the final stage's clock reports, and the
+engine's utilization, which comes from the floorplan check. Every sign-off
+run ended in ``SIGNOFF PASS``. The top's IR drop was taken with the feed
+points of the current bump lattice. The top's utilization counts cells,
+taps and macros over the core. Timing, power and IR-drop figures rest on
+the typical-only SRAM views and are estimates.
 
 Releases and repeatability
 ==========================
@@ -487,6 +494,12 @@ Release  Commit     Run    Content
                            times port hold from each corner's reference
                            pin, no ``optimize_mirroring``, and the engine
                            models' early arcs derated to 0.84 at the top
+none     6e46c26    G8     the content of 1.1 with the held copy written
+                           one edge before the request and the shift mode
+                           held on the scan flops' SE pins; signed off at
+                           both levels, hand-off views built at commit
+                           ``ec54457``, no release, since the top's setup
+                           (+8.2 ps) is below the +10 ps target of 1.1
 =======  =========  =====  ==================================================
 
 Release 1.1 keeps the ports, pins, outline, floorplan, scan ports and

@@ -951,6 +951,52 @@ output of ``hold1597`` off its net, it failed with exit status 1:
 It also failed on a database without a block (fault ``no_block``) and on a
 missing path. ``make checks-hold`` runs it on both final databases.
 
+Held copy assertion
+===================
+
+The assertion in ``det_ahb_slave`` that the held copy is never written at an
+``hclk`` edge at which the request is high or rises was first added to the
+RTL of commit ``a8ffd5b``, where the held copy and the request changed at the
+same edge. There
+``signoff run signoff/det_top.toml --only design,bench`` failed all 12
+testbench runs at the first load after power-up, as below.
+
+.. code-block:: text
+
+   [35000] %Error: det_ahb_slave.sv:215: Assertion failed in det_tb.dut.u_config.u_slave: 'assert' failed.
+   FAIL  bench        0 of 12 items passed, 23 s
+
+With the held copy written one edge before the request (commit
+``30ddf64``) the same command passed all 12 runs, and coverage passed.
+
+Shift models at hand-off
+========================
+
+The model read of ``flow/handoff_sta.tcl`` requires, in the shift mode, a
+setup and a hold check on every scan input and a clock-to-output path to
+every scan output at both corners. On run G8's views (``make handoff`` at
+commit ``ec54457``) it passed at both levels, as below.
+
+.. code-block:: text
+
+   OpenSTA  det_engine shift timing model: 199 ports linked in a wrapper, ... setup and hold on all 4 scan inputs and clock-to-output on all 4 scan outputs at both corners
+   OpenSTA  det_top shift timing model: 331 ports linked in a wrapper, ... setup and hold on all 20 scan inputs and clock-to-output on all 20 scan outputs at both corners
+
+For the bad input, a scratch clone of commit ``ec54457`` with
+``tests/cases/planted/shift_port_case.diff`` applied, whose build folder was
+a link to G8's, wrote the engine's shift SDC and its SS and FF models into a
+hand-off folder of its own (``make HANDOFF=...`` on those three files), and
+the model read, run with the recipe's command, exited with status 1:
+
+.. code-block:: text
+
+   Error: handoff_sta.tcl, 226 handoff: the shift model of det_engine lacks 32 of its 32 scan port checks, first {{scan_in[3] max slow} {scan_in[3] max fast} {scan_in[3] min slow} {scan_in[3] min fast} {scan_in[2] max slow} {scan_in[2] max fast}}
+
+Before that, on one ``ICGx2_ASAP7_75t_R`` driving one
+``SDFHx1_ASAP7_75t_R``, models written at SS and FF with ``scan_en`` held
+on the port failed the same read with all 8 checks missing, and models
+written with the SE pin held passed.
+
 Not run
 =======
 
