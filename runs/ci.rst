@@ -121,3 +121,13 @@ cores, beside no other work. All five steps passed in 492 s.
    ci: det_engine-ci passed at 492 s
    ci: 492 s on 15 cores
    ci: 5 passed, 0 failed
+
+Run C5 ran ``.ci/run`` in a fresh clone of commit 5daae8f (run G8's
+records) with an empty home folder, on 15 cores, beside no other work. All
+five steps passed in 330 s.
+
+.. code-block:: text
+
+   ci: ci-function-top passed at 330 s
+   ci: 330 s on 15 cores
+   ci: 5 passed, 0 failed
